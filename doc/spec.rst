@@ -1,0 +1,297 @@
+Predecode and branch-mark cache
+===============================
+
+``pdec`` scans instruction cache lines as the L2 delivers them, marks the
+instruction starts and the first two branches of every 16-byte chunk, keeps
+the marks in 16 SRAM macros beside the 64 KB instruction cache, and returns
+the marks of a 32-byte fetch window every cycle. One instance sits in each
+core. It also carries the core's 49-bit redirect bus from branch execution
+on the west to the fetch unit on the east, and has an AHB-Lite slave on the
+fabric clock for control and debug reads.
+
+The block is built flat in ASAP7 at 1.0 GHz. The port-level behaviour that
+verification relies on is given in the Interface document. This document
+gives the structure behind it.
+
+Configuration
+-------------
+
+============== ======= ====================================================
+Parameter      Value   Meaning
+============== ======= ====================================================
+``SCAN_BYTES`` 32      Bytes of the scan window. 16 is also supported: a
+                       line then takes four windows and the fill pipeline
+                       two more cycles.
+============== ======= ====================================================
+
+Units
+-----
+
+================== =========================================================
+Unit               Function
+================== =========================================================
+``fill_in``        Fill handshake, two-entry ping-pong line buffer, line
+                   index, window feed to the length decoders.
+``len_decode``     ``SCAN_BYTES`` instances of ``len_byte``: for every byte of
+                   the window, the length of an instruction that starts
+                   there, with its branch type and target offset.
+``start_chain``    Start bits from the lengths, with the carry from window
+                   to window.
+``branch_extract`` The first two branches of each chunk, and the overflow
+                   flag.
+``mark_pack``      Mark words with parity, and the four-bank write request.
+``mark_banks``     16 ``mark_sram`` in four banks of four, per-bank address
+                   and write registers, read registers, bank mux, slot
+                   scheduler, line valid bits and fill done.
+``fetch_align``    Request register, masking below the fetch byte, four
+                   48-bit targets, output register.
+``redirect_pipe``  The 49-bit redirect feedthrough in three register stages.
+``ahb_regs``       AHB-Lite slave, control and status registers, and the
+                   crossings between ``hclk`` and ``clk``.
+``mark_sram``      Wrapper of one ``fakeram_256x64`` with its own clock gate.
+``clock_gate``     Wrapper of the kit's integrated clock gate.
+``sync_2ff``       Two-flop synchronizer.
+================== =========================================================
+
+Length decode
+-------------
+
+Each ``len_byte`` decodes the instruction that would start at its byte,
+in 64-bit mode: legacy prefixes and REX, the one-byte, 0F, 0F38 and 0F3A
+maps, VEX (C4, C5) and EVEX (62), ModRM, SIB, displacement and immediate.
+It reads its own byte and the 14 bytes after it, so window 0 reads into the
+second beat, and bytes past the line end read as 0. The decode rules,
+including the choice made for invalid opcodes and for prefixes that do not
+change the length, are those of the reference model (``model/``), which is
+checked against an independent disassembler.
+
+A branch belongs to the chunk that holds its last byte. Its offset is
+``end + 1 + displacement``, counted from the base of that chunk. A direct
+branch whose offset does not fit 16 signed bits gets type 6. An instruction
+that runs past byte 63 of the line is marked as a start only, and the line
+ends there. The next line is scanned from byte 0, and a mispredecode that
+this causes is corrected downstream, in the decoder.
+
+Start chain and carry
+---------------------
+
+One stage ahead of the loop, ``start_chain`` computes the start mask of the
+window and its carry-out for each of the 15 entry offsets (0 to 14), so the
+loop from window to window is a 15:1 select on a 4-bit carry register
+followed by the mask select. A line starts with carry 0. At ``SCAN_BYTES``
+= 32 the loop runs once per line, from window 0 to window 1. At 16 it is a
+one-cycle loop at the full fill rate. Entry offsets stop at 14 because an
+instruction is at most 15 bytes long.
+
+Pipelines
+---------
+
+Edge 0 is the edge that accepts the transfer, and the accepting register
+loads at it.
+
+===== ============================================ ============================== ===================
+Edge  Fill (last beat accepted at 0)               Fetch (request accepted at 0)  Redirect
+===== ============================================ ============================== ===================
+0     beat in line buffer (west)                   request register (east)        west register
+1     byte and branch classes, window 0            per-bank address registers     middle station
+2     lengths w0, classes w1                       SRAM access, valid bits        east register
+3     chain candidates w0, lengths w1              read register beside each
+                                                   macro
+4     starts w0 (carry 0), candidates w1           bank mux, window order,
+                                                   parity check
+5     starts w1 (carry loop), branches chunks 0-1  mask, targets, output
+                                                   register
+6     branches chunks 2-3, mark words
+7     write station at the array's west end,
+      ``fill_done`` register
+8     bank write registers
+9     SRAM write, line valid bit set
+===== ============================================ ============================== ===================
+
+The fetch port samples its output at edge 6, the redirect receiver at edge
+3, and the fetch unit samples ``fill_done`` at edge 8. A request for the
+line accepted at edge 8 makes its SRAM access at edge 10, after the write,
+so ``fill_done`` marks exactly the first cycle in which a fetch sees the new
+marks. At ``SCAN_BYTES`` = 16 every fill event from edge 5 on is two edges
+later. A new line can follow every two cycles (four at 16).
+
+The two-entry line buffer is overwritten at edge 3 by the line two behind,
+so no stage reads it after the cycle that ends at edge 3. Each byte's
+length, branch type and target offset travel down the pipeline with their
+window instead.
+
+Memories
+--------
+
+Bank ``b`` (0 to 3) holds chunk ``b`` of every line. Within a bank, macro
+``m`` = ``line[9:8]`` and the word address is ``line[7:0]``. Each macro is a
+``fakeram_256x64`` (256 words of 64 bits, 218 ps read, typical view only)
+behind ``mark_sram``, which gates the macro's clock with its own access
+enable because the macro view charges its clock energy on every edge.
+SRAM enables are forced off while ``scan_en`` is high.
+
+A fill writes one macro of every bank at one edge. A fetch reads two banks:
+chunk ``c`` of the request line and chunk ``c + 1``, which is chunk 0 of the
+next line when ``c`` = 3. The two are always in different banks. A debug
+read uses one bank. Priority at an SRAM edge is fill write, then debug
+read, then fetch. Every write slot is known from the ``line_take`` pulse
+nine cycles ahead and every debug slot is chosen four cycles ahead, so
+``fetch_ready`` is a register output and falls for exactly the cycle whose
+SRAM edge is taken.
+
+Line valid bits
+---------------
+
+1,024 flops, one per line, sit beside the banks with two read ports, which
+are sampled at the SRAM access edge together with the enable. A line's bit
+is cleared at the edge after its first beat is accepted, and set by its
+write at edge 9 if the line is kept. Sampling the bit at the access edge
+makes a request that reads the old word always see the cleared bit, and a
+request that reads the new word always see the set bit. For each line in
+flight, ``mark_banks`` keeps a cancel flag that a newer first beat of the
+same index, an invalidate-all or a disabled enable sets, and a cancelled
+write leaves its bit clear. Invalidate-all clears every bit at one edge.
+
+Parity
+------
+
+Bit 63 of each mark word gives the word even parity. While
+``CTRL.parity_inject`` is 1, ``mark_pack`` inverts it. A chunk whose valid
+bit is set and whose parity fails is returned as not valid and sets the
+sticky parity error. Parity is not checked for a line whose valid bit is
+clear, because the SRAMs power up with random contents.
+
+Resets
+------
+
+Both resets are synchronous to their own clocks and are asserted and
+released on an edge of that clock. The core registers ``rst_n`` once near
+the pin (``rst_q``) and distributes it. In test mode the pin drives the
+reset directly, so that the reset is controllable during test. The ready
+and valid outputs are forced low straight from ``rst_n``, and the ready
+outputs also from ``rst_q``, so no port takes a transfer while the logic
+behind it is in reset. The redirect input register is reset from the pin,
+so that a redirect in the first cycle after the reset is not lost. The
+fabric domain is small and runs at 2.5 ns, so all of it is reset straight
+from ``hresetn``, which lets the first address phase after the reset be
+taken.
+
+The ``rst_n`` input budget is 250 ps, the project's own figure, because the
+core's reset controller is a neighbour on the north edge and the path from
+the pin reaches the forced-low gates of the east and west ports within the
+same cycle.
+
+Crossings
+---------
+
+================================ ============ ===========================
+Signal                           Direction    Scheme
+================================ ============ ===========================
+``CTRL.enable``                  hclk to clk  level, ``sync_2ff``
+``CTRL.parity_inject``           hclk to clk  level, ``sync_2ff``
+core reset state                 clk to hclk  level, ``sync_2ff``
+sticky parity error              clk to hclk  level, ``sync_2ff``
+request (kind, line, chunk, tag) hclk to clk  four-phase handshake, held
+                                              data qualified by the
+                                              synchronized request
+acknowledge (word, tag)          clk to hclk  held data qualified by the
+                                              synchronized acknowledge
+================================ ============ ===========================
+
+The handshake carries invalidate-all, the parity-error clear and debug
+reads. Each request carries a tag bit that toggles per request and comes
+back with the word, and the fabric takes only a word whose tag matches.
+After a fabric reset no request is raised for 16 ``hclk`` cycles, and not
+before the synchronized acknowledge is low. The longest core-side request
+is about ten core cycles (two for the synchronizer, four of slot notice,
+then access, read register, word register and acknowledge), which is
+four ``hclk`` cycles, and the acknowledge needs two more to cross back, so
+16 cycles cover it with a margin of ten.
+
+Scan and clock gating
+---------------------
+
+The block has full scan in eight chains: seven on ``clk``, one on
+``hclk``, and no chain that mixes the clocks. No chain ends on a
+synchronizer's first stage. All flops use synchronous reset, because the
+kit's scan flops have no asynchronous reset. Clock gates have their test
+enable on ``scan_en``. They sit on the line buffer, on each pipeline stage,
+on each macro's clock and read register, and on the redirect address.
+
+The block is flat, so flat timing across a hierarchy does not apply to it.
+
+Floorplan
+---------
+
+The outline is set from the first synthesis: core area = (standard-cell
+area + 16 x 16.72 x 42.0 um2 of macros) / 0.52, with a width of 2.2 times
+the height and the long axis east-west. The figures of the current outline
+are in the README and in the run records.
+
+The macros stand in two rows of eight, flush with the north and south core
+edges, so that the central channel carries the east-west buses and holds
+the bank logic. Each bank is a 2 x 2 group whose pin edges face a shared
+vertical pin channel of about 8 um. Banks run 0 to 3 from west to east and
+abut with a small halo. The scan logic takes the west region, fetch align
+the east region. The 15 x 15 um keep-out for the core's process monitor
+and thermal sensor is centred at two thirds of the width from the west
+edge, at mid-height, in the central channel between bank 2's eastern
+macros. It has a placement blockage and a routing blockage on M1 to M3, and
+no station or repeater stands in it.
+
+============== ============ =================================================
+Edge           Position     Ports
+============== ============ =================================================
+west           centre       fill bus
+west           north end    AHB-Lite, ``hclk``, ``hresetn``
+west           south end    redirect in
+east           centre       marks and fetch request
+east           south end    redirect out, fill done
+north          centre       ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+                            scan chains
+============== ============ =================================================
+
+The west edge carries 407 pins and the east edge 391, against about 2,560
+M4 tracks on a 123 um edge. Signals route on M1 to M7, M8 and M9 carry
+power only. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps to
+join M6 to M8, and an M8 and M9 mesh. Feed points stand for the core's
+bumps on a 50 um pitch per rail.
+
+Budgets
+-------
+
+======================================= ===================================
+Path                                    Budget at SS, 5% OCV, 30 ps
+                                        uncertainty
+======================================= ===================================
+SRAM read to read register              218 ps x 1.10 + wire + setup,
+                                        under 350 ps
+SRAM inputs at FF                       50 ps hold on every pin
+east request register to the farthest   about 200 um of repeated wire,
+bank address register                   under 600 ps
+bank mux register to east output        200 um, mask and 48-bit add,
+register                                under 850 ps
+carry loop                              15:1 select of 4 bits and the mask
+                                        select
+port registers                          within 30 ps of the mean clock
+                                        arrival
+======================================= ===================================
+
+Clocks
+------
+
+============ ========= ===================================================
+Clock        Period    Notes
+============ ========= ===================================================
+``clk``      1.0 ns    SS at 0.63 V and 100 C for setup, FF for hold. 30 ps
+                       setup and 8 ps hold uncertainty.
+``hclk``     2.5 ns    Asynchronous to ``clk``, with the same uncertainty.
+shift        10 ns     Both clocks, with ``scan_en`` and ``test_mode`` at 1.
+============ ========= ===================================================
+
+Both trees are balanced across the full width, because the port registers
+on the west and east edges must lie within 30 ps of the mean arrival. The
+macro clock pins, behind their per-macro gates, hang on the register tree.
+
+Vt use: LVT for flops and clock buffers, SLVT only on critical paths (at
+most 28% of cells), RVT elsewhere.
