@@ -1,0 +1,13 @@
+set clk_period 1000
+set hclk_period 2500
+
+source constraints/clocks.sdc
+
+# scan enable low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# test mode low in functional mode
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/electrical.sdc
+source constraints/ports_func.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,229 @@
+source flow/setup.tcl
+
+# bank and macro index come from the instance name
+set macro_master fakeram_256x64
+set macro_name_pattern {bank\[(\d+)\]\.macro\[(\d+)\]}
+
+# floorplan targets
+set utilization 0.52
+set aspect 2.2
+set pin_channel 8.0
+set bank_gap 2.0
+set keepout_size 15.0
+set row_halo 1.0
+set tap_distance 25
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set tech [[ord::get_db] getTech]
+
+# cell area of the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq $macro_master} { lappend macros $inst }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $macros] != 16} {
+  error "expected 16 instances of $macro_master, found [llength $macros]"
+}
+
+# outline at the starting utilization, long axis east-west
+set row_height 0.27
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {sqrt($core_area / $aspect)}]
+# the north macros have their M4 pins on tracks only for a row count of 4 modulo 8
+set rows [expr {int(round(($height / $row_height - 4) / 8.0)) * 8 + 4}]
+set core_height [expr {$rows * $row_height}]
+# the width takes up the rounding of the rows, so the utilization stays exact
+set core_width [expr {round($core_area / $core_height / 0.108) * 0.108}]
+# a margin of 1.08 um keeps rows, sites and M1 to M4 tracks in step with the die, and puts the pins of the
+# mirrored south macros on M4 tracks
+set margin 1.08
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $margin}]
+set die_y1 [expr {$core_y1 + $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $rows \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# macros in four banks of 2 x 2
+set macro_master_db [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
+set bank_width [expr {2 * $macro_width + $pin_channel}]
+set array_width [expr {4 * $bank_width + 3 * $bank_gap}]
+# the east region takes fetch align and the west region the fill pipeline, in the ratio 40 to 63
+set spare_width [expr {$core_width - $array_width}]
+set east_width [expr {$spare_width * 40.0 / 103.0}]
+set array_x0 [expr {round(($core_x1 - $east_width - $array_width) / 0.108) * 0.108}]
+
+set ordered {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp $macro_name_pattern [string map {\\ {}} $name] -> bank index]} {
+    lappend ordered [list $bank $index $name $inst]
+  } else {
+    lappend ordered [list -1 -1 $name $inst]
+  }
+}
+set ordered [lsort -index 2 $ordered]
+set position 0
+foreach entry $ordered {
+  lassign $entry bank index name inst
+  if {$bank < 0} {
+    set bank [expr {$position / 4}]
+    set index [expr {$position % 4}]
+    puts "floorplan: $name does not match the bank pattern, taken as bank $bank macro $index by name order"
+  }
+  incr position
+  set bank_x [expr {$array_x0 + $bank * ($bank_width + $bank_gap)}]
+  set west_x $bank_x
+  set east_x [expr {$bank_x + $macro_width + $pin_channel}]
+  # macros 0 and 1 in the north row, 2 and 3 in the south row, pin edges facing the pin channel
+  switch $index {
+    0 { set x $west_x; set y [expr {$core_y1 - $macro_height}]; set orient MY }
+    1 { set x $east_x; set y [expr {$core_y1 - $macro_height}]; set orient R0 }
+    2 { set x $west_x; set y $core_y0; set orient R180 }
+    3 { set x $east_x; set y $core_y0; set orient MX }
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: bank %d macro %d %s at %.3f %.3f %s" $bank $index $name $x $y $orient]
+}
+
+# macros inside the core, on the manufacturing grid and apart
+set grid [expr {round([$tech getManufacturingGrid])}]
+set core_box [$block getCoreArea]
+foreach inst $macros {
+  set macro_box [$inst getBBox]
+  if {[$macro_box xMin] < [$core_box xMin] || [$macro_box yMin] < [$core_box yMin]
+      || [$macro_box xMax] > [$core_box xMax] || [$macro_box yMax] > [$core_box yMax]} {
+    error "floorplan: [$inst getName] lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$macro_box xMin] < [$other_box xMax] && [$other_box xMin] < [$macro_box xMax]
+        && [$macro_box yMin] < [$other_box yMax] && [$other_box yMin] < [$macro_box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# keep-out for the process monitor, a third of the way in from the east edge
+set keepout_x0 [expr {round(($core_x0 + 2.0 * $core_width / 3.0 - $keepout_size / 2) / $site_width) * $site_width}]
+# its north and south edges fall mid-row, so the M1 and M2 rails of the rows beside it stay whole
+set keepout_y0 [expr {$core_y0 + (floor(($core_height / 2.0 - $keepout_size / 2) / $row_height) + 0.5) * $row_height}]
+set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
+set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
+set box [lmap value [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$box
+foreach layer {M1 M2 M3} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+}
+puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+foreach inst $macros {
+  set macro_box [$inst getBBox]
+  if {[$macro_box xMin] < [lindex $box 2] && [lindex $box 0] < [$macro_box xMax]
+      && [$macro_box yMin] < [lindex $box 3] && [lindex $box 1] < [$macro_box yMax]} {
+    error "floorplan: [$inst getName] overlaps the keep-out"
+  }
+}
+
+# rows stop at the keep-out, so that its edges get endcaps and no tap lands inside
+lassign $box keepout_left keepout_bottom keepout_right keepout_top
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] >= $keepout_top || [$row_box yMax] <= $keepout_bottom} continue
+  if {[$row_box xMax] <= $keepout_left || [$row_box xMin] >= $keepout_right} continue
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set step [$row getSpacing]
+  set row_left [$row_box xMin]
+  set row_right [$row_box xMax]
+  set row_bottom [$row_box yMin]
+  odb::dbRow_destroy $row
+  if {$keepout_left > $row_left} {
+    odb::dbRow_create $block ${name}_west $row_site $row_left $row_bottom $orient HORIZONTAL [expr {($keepout_left - $row_left) / $step}] $step
+  }
+  # the keep-out is no whole number of sites wide, so the east piece starts at the next site
+  set east_left [expr {$row_left + int(ceil(($keepout_right - $row_left) / double($step))) * $step}]
+  if {$row_right > $east_left} {
+    odb::dbRow_create $block ${name}_east $row_site $east_left $row_bottom $orient HORIZONTAL [expr {($row_right - $east_left) / $step}] $step
+  }
+}
+
+# rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+# pins
+set edge_pitch 0.25
+proc pin_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+proc span {count pitch} { expr {$count * $pitch} }
+
+set ahb_pins [pin_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata* hrdata* hreadyout hresp}]
+set fill_pins [pin_names {fill_valid fill_ready fill_last fill_line* fill_data*}]
+set redirect_in_pins [pin_names {redir_in_*}]
+set fetch_mark_pins [pin_names {fetch_* mark_*}]
+set east_south_pins [pin_names {redir_out_* fill_done*}]
+set north_pins [pin_names {clk rst_n test_mode scan_en scan_in* scan_out*}]
+
+set middle [expr {$die_y1 / 2}]
+set length [span [llength $fill_pins] $edge_pitch]
+set_io_pin_constraint -pin_names $fill_pins -region [format "left:%.3f-%.3f" [expr {$middle - $length / 2}] [expr {$middle + $length / 2}]]
+set length [span [llength $ahb_pins] $edge_pitch]
+set_io_pin_constraint -pin_names $ahb_pins -region [format "left:%.3f-%.3f" [expr {$core_y1 - $length}] $core_y1]
+set length [span [llength $redirect_in_pins] $edge_pitch]
+set_io_pin_constraint -pin_names $redirect_in_pins -region [format "left:%.3f-%.3f" $core_y0 [expr {$core_y0 + $length}]]
+set length [span [llength $fetch_mark_pins] $edge_pitch]
+set_io_pin_constraint -pin_names $fetch_mark_pins -region [format "right:%.3f-%.3f" [expr {$middle - $length / 2}] [expr {$middle + $length / 2}]]
+set length [span [llength $east_south_pins] $edge_pitch]
+set_io_pin_constraint -pin_names $east_south_pins -region [format "right:%.3f-%.3f" $core_y0 [expr {$core_y0 + $length}]]
+set centre [expr {$die_x1 / 2}]
+set length [span [llength $north_pins] 0.5]
+set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" [expr {$centre - $length / 2}] [expr {$centre + $length / 2}]]
+# two layers share each edge and each keeps 0.4 um, so the regions hold a fifth more slots than pins
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.4
+
+# figures for the floorplan check
+set record [open $build/floorplan.json w]
+puts $record [format {{"cell_area_um2": %.3f, "macro_area_um2": %.3f, "utilization": %.3f, "aspect": %.3f,
+ "core": [%.3f, %.3f, %.3f, %.3f], "keepout": [%.3f, %.3f, %.3f, %.3f], "pin_channel_um": %.3f,
+ "signal_layers": "%s", "clock_layers": "%s"}} \
+  $cell_area $macro_area $utilization $aspect $core_x0 $core_y0 $core_x1 $core_y1 \
+  $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1 $pin_channel $signal_layers $clock_layers]
+close $record
+
+source flow/scan_swap.tcl
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

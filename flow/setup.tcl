@@ -1,0 +1,94 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+
+# corners
+set lib_dir $platform/lib/NLDM
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT RVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  }
+  # typical view only, derated in the constraints
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+
+# technology and cells, or the previous stage
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_verilog $::env(NETLIST)
+  link_design pdec
+}
+
+# parasitics
+source $platform/setRC.tcl
+# the platform leaves M8 and M9 without resistance, which stops the grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+# clock nets are estimated on M5, since the platform's average is 2.7 times its resistance
+set_wire_rc -clock -layer M5
+
+# signals and clocks stay below M8, which with M9 carries the grid only
+set signal_layers M2-M7
+set clock_layers M4-M7
+if {[info exists ::env(INPUT_DB)]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# settings of the layout tool that OpenROAD lacks
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
+# cells kept out of placement and repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*}
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+
+# constraints, where a pattern that matches nothing stops the flow
+proc checked_query {command args} {
+  # queries that the constraint commands make on their own are passed through
+  set caller [info frame -1]
+  if {![dict exists $caller cmd] || ![string match "$command *" [dict get $caller cmd]]} {
+    return [${command}_unchecked {*}$args]
+  }
+  set options {}
+  set patterns {}
+  for {set i 0} {$i < [llength $args]} {incr i} {
+    set word [lindex $args $i]
+    if {$word in {-filter -of_objects}} {
+      lappend options $word [lindex $args [incr i]]
+    } elseif {[string match -* $word]} {
+      lappend options $word
+    } else {
+      lappend patterns {*}$word
+    }
+  }
+  foreach pattern $patterns {
+    if {![llength [${command}_unchecked -quiet {*}$options $pattern]]} {
+      error "constraints: $command $pattern matches nothing"
+    }
+  }
+  return [${command}_unchecked {*}$args]
+}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach command $queries {
+  rename $command ${command}_unchecked
+  interp alias {} $command {} checked_query $command
+}
+read_sdc $sdc_file
+foreach command $queries {
+  interp alias {} $command {}
+  rename ${command}_unchecked $command
+}

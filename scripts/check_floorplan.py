@@ -1,0 +1,401 @@
+#!/usr/bin/env python3
+"""Holds a placed pdec layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+MACRO = "fakeram_256x64"
+MACRO_NAME = re.compile(r"bank\[(\d+)\]\.macro\[(\d+)\]")
+UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 2.2
+ASPECT_TOLERANCE = 0.1
+KEEPOUT_SIZE = 15.0
+PIN_CHANNEL = (6.0, 10.0)
+FLUSH_TOLERANCE = 0.01
+SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+SUPPLY_ONLY_LAYERS = {"M8", "M9"}
+ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+# bank quadrants: (row, side) -> orientation that turns the pin edge to the pin channel
+QUADRANT_ORIENT = {("north", "west"): "MY", ("north", "east"): "R0", ("south", "west"): "R180", ("south", "east"): "MX"}
+
+EDGE_GROUPS = [
+    ("fill", "west", "centre", re.compile(r"^fill_(valid|ready|last|line|data)")),
+    ("ahb", "west", "north", re.compile(r"^h(clk|resetn|sel|addr|trans|write|size|ready|wdata|rdata|readyout|resp)\b")),
+    ("redirect in", "west", "south", re.compile(r"^redir_in_")),
+    ("fetch and marks", "east", "centre", re.compile(r"^(fetch_|mark_)")),
+    ("redirect out and fill done", "east", "south", re.compile(r"^(redir_out_|fill_done)")),
+    ("clock, reset and test", "north", "centre", re.compile(r"^(clk|rst_n|test_mode|scan_en|scan_in|scan_out)\b")),
+]
+EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.unchecked = 0
+        self.passed = 0
+
+    def check(self, ok, text):
+        if ok:
+            self.passed += 1
+            print(f"pass  {text}")
+        else:
+            self.failed += 1
+            print(f"FAIL  {text}")
+        return ok
+
+    def not_checked(self, text):
+        self.unchecked += 1
+        print(f"NOT CHECKED  {text}")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "special_layers": defaultdict(set),
+              "nets": {}, "signal_layers": set()}
+    with open(path) as handle:
+        text = handle.read()
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    dbu = design["dbu"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / dbu for value in die.groups())
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    for statement in section("COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        component = {"master": master, "status": None}
+        if place:
+            component.update(status=place.group(1), x=int(place.group(2)) / dbu,
+                             y=int(place.group(3)) / dbu, orient=ORIENT.get(place.group(4), place.group(4)))
+        design["components"][unescape(name)] = component
+
+    for statement in section("PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", statement)
+        if not match:
+            continue
+        layers = re.findall(r"\+\s+LAYER\s+(\S+)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        pin = {"layers": set(layers), "special": "+ SPECIAL" in statement}
+        if place:
+            pin.update(x=int(place.group(1)) / dbu, y=int(place.group(2)) / dbu)
+        design["pins"][unescape(match.group(1))] = pin
+
+    for statement in section("BLOCKAGES").split(";"):
+        rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not rect:
+            continue
+        box = tuple(int(value) / dbu for value in rect.groups())
+        layer = re.search(r"LAYER\s+(\S+)", statement)
+        kind = layer.group(1) if layer else ("PLACEMENT" if "PLACEMENT" in statement else "OTHER")
+        design["blockages"].append((kind, box, "SOFT" in statement or "PARTIAL" in statement))
+
+    for statement in section("SPECIALNETS").split(";"):
+        match = re.search(r"-\s+(\S+)", statement)
+        if match:
+            for layer in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement):
+                design["special_layers"][unescape(match.group(1))].add(layer)
+
+    for statement in section("NETS").split(";"):
+        match = re.search(r"-\s+(\S+)", statement)
+        if not match:
+            continue
+        name = unescape(match.group(1))
+        design["nets"][name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement):
+            design["signal_layers"].add(layer)
+    return design
+
+
+def overlaps(a, b, margin=1e-6):
+    return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
+
+
+def netlist_area(path, sizes):
+    area = 0.0
+    cells = 0
+    cell_line = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[\w$.\[\]]+)\s*\(")
+    with open(path) as netlist:
+        for line in netlist:
+            match = cell_line.match(line)
+            if match and match.group(1) in sizes and sizes[match.group(1)] and match.group(1) != MACRO:
+                width, height = sizes[match.group(1)]
+                area += width * height
+                cells += 1
+    return area, cells
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True, help="floorplan.json written by the floorplan stage")
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--chains", help="scan_chains.txt written by the stitching step")
+    parser.add_argument("--lef", action="append", default=[])
+    args = parser.parse_args()
+
+    report = Report()
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    lefs = args.lef or [os.path.join(platform, name) for name in (
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef")]
+    sizes = read_lef_sizes(lefs)
+    design = read_def(args.def_file)
+    with open(args.settings) as handle:
+        settings = json.load(handle)
+
+    die = design["die"]
+    core = tuple(settings["core"])
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+
+    # outline
+    report.check(core[0] >= die[0] and core[1] >= die[1] and core[2] <= die[2] and core[3] <= die[3],
+                 f"core {core} lies in the die {die}")
+    aspect = core_width / core_height
+    report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+                 f"outline {core_width:.3f} x {core_height:.3f} um, aspect {aspect:.3f} (target {ASPECT}, long axis east-west)")
+
+    macros = {name: c for name, c in design["components"].items() if c["master"] == MACRO}
+    macro_width, macro_height = sizes[MACRO]
+    cell_area, cell_count = netlist_area(args.netlist, sizes)
+    macro_area = len(macros) * macro_width * macro_height
+    utilization = (cell_area + macro_area) / (core_width * core_height)
+    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"starting utilization {100 * utilization:.1f}% ({cell_count} cells, {cell_area:.1f} um2, "
+                 f"macros {macro_area:.1f} um2; target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%)")
+
+    placed_area = 0.0
+    unplaced = []
+    boxes = {}
+    for name, component in design["components"].items():
+        size = sizes.get(component["master"])
+        if component["status"] is None or size is None:
+            unplaced.append(name)
+            continue
+        width, height = size
+        if component["orient"] in ("R90", "R270", "MX90", "MY90"):
+            width, height = height, width
+        boxes[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+        placed_area += width * height
+    report.check(not unplaced, f"every instance placed ({len(unplaced)} not: {unplaced[:5]})")
+    print(f"info  placed utilization {100 * placed_area / (core_width * core_height):.1f}% "
+          f"with taps, buffers and scan flops ({len(boxes)} instances)")
+
+    # macros: two rows of eight, banks of 2 x 2 around a pin channel
+    report.check(len(macros) == 16, f"16 instances of {MACRO} ({len(macros)} found)")
+    report.check(all(c["status"] in ("FIXED", "FIRM") for c in macros.values()), "macros are fixed")
+    banks = defaultdict(dict)
+    ordered = sorted(macros)
+    for position, name in enumerate(ordered):
+        match = MACRO_NAME.search(name)
+        bank, index = (int(match.group(1)), int(match.group(2))) if match else (position // 4, position % 4)
+        banks[bank][index] = name
+    for name in ordered:
+        box = boxes[name]
+        inside = box[0] >= core[0] - 1e-6 and box[2] <= core[2] + 1e-6 and box[1] >= core[1] - 1e-6 and box[3] <= core[3] + 1e-6
+        south = abs(box[1] - core[1]) <= FLUSH_TOLERANCE
+        north = abs(box[3] - core[3]) <= FLUSH_TOLERANCE
+        report.check(inside and (north or south),
+                     f"{name} inside the core and flush with the {'north' if north else 'south' if south else 'NO'} edge")
+    overlapping = [(a, b) for i, a in enumerate(ordered) for b in ordered[i + 1:] if overlaps(boxes[a], boxes[b])]
+    report.check(not overlapping, f"macros overlap nothing ({overlapping[:3]})")
+
+    bank_spans = []
+    for bank in sorted(banks):
+        members = banks[bank]
+        if len(members) != 4:
+            report.check(False, f"bank {bank} has 4 macros ({len(members)})")
+            continue
+        xs = sorted({round(boxes[n][0], 3) for n in members.values()})
+        report.check(len(xs) == 2, f"bank {bank} is two columns wide")
+        if len(xs) != 2:
+            continue
+        west_x, east_x = xs
+        channel = east_x - (west_x + macro_width)
+        report.check(PIN_CHANNEL[0] <= channel <= PIN_CHANNEL[1], f"bank {bank} pin channel {channel:.3f} um")
+        for name in members.values():
+            box = boxes[name]
+            row = "north" if abs(box[3] - core[3]) <= FLUSH_TOLERANCE else "south"
+            side = "west" if round(box[0], 3) == west_x else "east"
+            orient = macros[name]["orient"]
+            report.check(orient == QUADRANT_ORIENT[(row, side)],
+                         f"bank {bank} {row}-{side} macro {name} is {orient}, pins facing the pin channel")
+        rows = {("north" if abs(boxes[n][3] - core[3]) <= FLUSH_TOLERANCE else "south") for n in members.values()}
+        report.check(rows == {"north", "south"}, f"bank {bank} has two macros in each row")
+        bank_spans.append((bank, west_x, east_x + macro_width))
+    report.check([b for b, _, _ in sorted(bank_spans, key=lambda s: s[1])] == sorted(banks),
+                 "banks run 0 to 3 from west to east")
+
+    # keep-out
+    expected = (core[0] + 2 * core_width / 3, core[1] + core_height / 2)
+    placement = [box for kind, box, soft in design["blockages"] if kind == "PLACEMENT" and not soft]
+    keepout = None
+    for box in placement:
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if abs(centre[0] - expected[0]) <= 0.5 and abs(centre[1] - expected[1]) <= 0.5:
+            keepout = box
+    report.check(keepout is not None, f"hard placement blockage centred at x = 2W/3, mid-height ({expected[0]:.2f}, {expected[1]:.2f})")
+    if keepout:
+        report.check(abs(keepout[2] - keepout[0] - KEEPOUT_SIZE) <= 0.05 and abs(keepout[3] - keepout[1] - KEEPOUT_SIZE) <= 0.05,
+                     f"keep-out {keepout[2] - keepout[0]:.3f} x {keepout[3] - keepout[1]:.3f} um")
+        for layer in ("M1", "M2", "M3"):
+            covered = any(kind == layer and box[0] <= keepout[0] + 1e-6 and box[1] <= keepout[1] + 1e-6
+                          and box[2] >= keepout[2] - 1e-6 and box[3] >= keepout[3] - 1e-6
+                          for kind, box, soft in design["blockages"])
+            report.check(covered, f"routing blockage on {layer} over the keep-out")
+        inside = [name for name, box in boxes.items() if overlaps(box, keepout)]
+        report.check(not inside, f"no instance in the keep-out ({len(inside)}: {inside[:5]})")
+        expected_settings = tuple(settings["keepout"])
+        report.check(all(abs(a - b) < 1e-3 for a, b in zip(expected_settings, keepout)),
+                     "keep-out in the layout matches the flow's settings")
+
+    # pins
+    pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    unplaced_pins = [name for name, pin in pins.items() if "x" not in pin]
+    report.check(not unplaced_pins, f"every pin placed ({unplaced_pins[:5]})")
+
+    def edge_of(pin):
+        distances = {"west": abs(pin["x"] - die[0]), "east": abs(pin["x"] - die[2]),
+                     "south": abs(pin["y"] - die[1]), "north": abs(pin["y"] - die[3])}
+        return min(distances, key=distances.get)
+
+    spans = {}
+    for label, edge, where, pattern in EDGE_GROUPS:
+        members = [name for name in pins if pattern.match(name) and "x" in pins[name]]
+        if not members:
+            report.check(False, f"{label} pins exist")
+            continue
+        wrong = [name for name in members if edge_of(pins[name]) != edge]
+        report.check(not wrong, f"{label} pins ({len(members)}) on the {edge} edge ({wrong[:3]})")
+        bad_layers = [name for name in members if not pins[name]["layers"] <= EDGE_LAYERS[edge]]
+        report.check(not bad_layers, f"{label} pins on {sorted(EDGE_LAYERS[edge])} ({bad_layers[:3]})")
+        along = [pins[name]["y"] if edge in ("west", "east") else pins[name]["x"] for name in members]
+        spans[label] = (min(along), max(along))
+        middle = (die[1] + die[3]) / 2 if edge in ("west", "east") else (die[0] + die[2]) / 2
+        length = die[3] - die[1] if edge in ("west", "east") else die[2] - die[0]
+        centre = (min(along) + max(along)) / 2
+        if where == "centre":
+            report.check(abs(centre - middle) <= 0.1 * length, f"{label} pins centred on the {edge} edge ({centre:.1f} against {middle:.1f} um)")
+    if "ahb" in spans and "fill" in spans:
+        report.check(spans["ahb"][0] > spans["fill"][1], "AHB pins north of the fill bus")
+    if "redirect in" in spans and "fill" in spans:
+        report.check(spans["redirect in"][1] < spans["fill"][0], "redirect in pins south of the fill bus")
+    if "redirect out and fill done" in spans and "fetch and marks" in spans:
+        report.check(spans["redirect out and fill done"][1] < spans["fetch and marks"][0],
+                     "redirect out and fill done pins south of the fetch and mark pins")
+
+    # routing layers
+    flow_layers = set()
+    for key in ("signal_layers", "clock_layers"):
+        low, high = settings[key].split("-")
+        flow_layers |= {f"M{n}" for n in range(int(low[1:]), int(high[1:]) + 1)}
+    report.check(flow_layers <= SIGNAL_LAYERS, f"the flow routes signals and clocks on {sorted(flow_layers)}, within M1 to M7")
+    report.check(not (design["signal_layers"] & SUPPLY_ONLY_LAYERS), f"no signal wire on M8 or M9 ({sorted(design['signal_layers'])})")
+    top_users = [net for net, layers in design["special_layers"].items() if layers & SUPPLY_ONLY_LAYERS and net not in ("VDD", "VSS")]
+    report.check(not top_users, f"M8 and M9 carry VDD and VSS only ({top_users[:3]})")
+    report.check(all(design["special_layers"].get(net, set()) & SUPPLY_ONLY_LAYERS for net in ("VDD", "VSS")),
+                 "VDD and VSS have straps on M8 and M9")
+
+    # scan chains
+    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    plain = {name for name, c in design["components"].items() if re.match(r"DFF[HL]QN", c["master"])}
+    report.check(flops and not plain, f"every flop is a scan flop ({len(flops)} scan, {len(plain)} plain)")
+    if not args.chains or not os.path.exists(args.chains):
+        report.not_checked("scan chains: they are not stitched yet")
+    else:
+        chains = []
+        with open(args.chains) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0] == "chain":
+                    chains.append({"index": int(words[1]), "clock": words[3], "length": int(words[5]), "last": unescape(words[9])})
+        clocks = sorted(chain["clock"] for chain in chains)
+        report.check(clocks == ["clk"] * 7 + ["hclk"], f"eight chains, seven on clk and one on hclk ({clocks})")
+        report.check(sum(chain["length"] for chain in chains) == len(flops),
+                     f"chains hold every scan flop ({sum(chain['length'] for chain in chains)} of {len(flops)})")
+        report.check(not [c for c in chains if "stage1" in c["last"]], "no chain ends on a synchronizer's first stage")
+        # a chain may pass buffers between its port and its first or last flop
+        drivers = {}
+        loads = defaultdict(list)
+        for net, terminals in design["nets"].items():
+            for inst, pin in terminals:
+                master = design["components"].get(inst, {}).get("master", "")
+                if inst == "PIN":
+                    continue
+                if pin in ("Y", "QN", "H", "L"):
+                    drivers[net] = (inst, pin, master)
+                else:
+                    loads[net].append((inst, pin, master))
+        net_of = {}
+        for net, terminals in design["nets"].items():
+            for inst, pin in terminals:
+                net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    net_of[("PIN", pin)] = net
+
+        def reaches_shift_in(net, depth=0):
+            found = [inst for inst, pin, master in loads.get(net, []) if pin == "SI"]
+            for inst, pin, master in loads.get(net, []):
+                if master.startswith(("BUF", "HB")) and pin == "A" and depth < 20:
+                    found += reaches_shift_in(net_of.get((inst, "Y")), depth + 1)
+            return found
+
+        def driven_by_flop(net, depth=0):
+            driver = drivers.get(net)
+            if not driver or depth > 20:
+                return None
+            inst, pin, master = driver
+            if pin == "QN" and master.startswith("SDF"):
+                return inst
+            if master.startswith(("BUF", "HB")):
+                return driven_by_flop(net_of.get((inst, "A")), depth + 1)
+            return None
+
+        for chain in chains:
+            index = chain["index"]
+            first = reaches_shift_in(net_of.get(("PIN", f"scan_in[{index}]")))
+            last = driven_by_flop(net_of.get(("PIN", f"scan_out[{index}]")))
+            report.check(len(first) == 1 and last == chain["last"],
+                         f"chain {index} runs from scan_in[{index}] to scan_out[{index}] ({chain['length']} flops on {chain['clock']})")
+
+    verdict = "FAIL" if report.failed else ("INCOMPLETE" if report.unchecked else "PASS")
+    print(f"floorplan check: {report.passed} passed, {report.failed} failed, {report.unchecked} not checked: {verdict}")
+    return 1 if report.failed else (2 if report.unchecked else 0)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
