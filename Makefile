@@ -12,14 +12,14 @@ export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place flow-ci eqcheck check-floorplan check-floorplan-bad images clean FORCE
+.PHONY: synth floorplan pdn place flow-ci equivalence check-floorplan check-floorplan-bad images clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
-eqcheck: $(BUILD)/eqcheck.pass
-flow-ci: place eqcheck check-floorplan
+equivalence: $(BUILD)/equivalence.pass
+flow-ci: place equivalence check-floorplan
 
 # a stage is redone when the checksum of its inputs changes, whatever their dates
 define inputs_sum
@@ -67,14 +67,14 @@ $(BUILD)/4_place.odb: $(BUILD)/place.sum
 $(BUILD)/4_place.v $(BUILD)/4_place.def $(BUILD)/scan_chains.txt: $(BUILD)/4_place.odb
 
 # equivalence of the placed netlist and the RTL
-$(BUILD)/eqcheck.sum: $(BUILD)/4_place.v $(RTL_FILES) $(TOOL_FILES) FORCE
+$(BUILD)/equivalence.sum: $(BUILD)/4_place.v $(RTL_FILES) $(TOOL_FILES) FORCE
 	$(call inputs_sum,$(RTL_FILES))
 
-$(BUILD)/eqcheck.pass: $(BUILD)/eqcheck.sum
+$(BUILD)/equivalence.pass: $(BUILD)/equivalence.sum
 	rm -f $@
-	/usr/bin/time -f 'eqcheck: %e s' $(call equivalence,$(BUILD),$(BUILD)/4_place.v,$(BUILD)/synth_stages,$(RTL_FILES)) > $(BUILD)/eqcheck.log 2>&1 \
-	  || { tail -5 $(BUILD)/eqcheck.log; exit 1; }
-	@tail -2 $(BUILD)/eqcheck.log
+	/usr/bin/time -f 'equivalence: %e s' $(call equivalence,$(BUILD),$(BUILD)/4_place.v,$(BUILD)/synth_stages,$(RTL_FILES)) > $(BUILD)/equivalence.log 2>&1 \
+	  || { tail -5 $(BUILD)/equivalence.log; exit 1; }
+	@tail -2 $(BUILD)/equivalence.log
 	touch $@
 
 # floorplan and scan targets on the placed layout
