@@ -16,3 +16,6 @@ equivalence = $(EQUIVALENCE_SCRIPT) $(1) $(2) $(3) $(THREADS) $(4)
 # versions go into the input checksums, so a new release of a tool reruns its stages
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(EQUIVALENCE_SCRIPT) $(LAYOUT_SETTINGS)
+
+# four-state simulation: file list, top, plusargs
+simulate = poppy sim -f $(1) --top $(2) $(3)
