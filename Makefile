@@ -102,3 +102,37 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# verification and CI
+SIGNOFF_CONFIG := signoff/pdec.toml
+FAKERAM_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+.PHONY: ci model-test bench signoff-early check-reset check-reset-bad
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# no control output may be unknown after both resets, in four-state simulation
+$(BUILD)/reset_x.f: design.json
+	@mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
+	echo tb/models/ICGx1_ASAP7_75t_L.v >> $@
+	echo $(FAKERAM_MODEL) >> $@
+	echo tests/reset_x/reset_x_tb.sv >> $@
+
+check-reset: $(BUILD)/reset_x.f
+	$(call simulate,$(BUILD)/reset_x.f,reset_x_tb,) > $(BUILD)/reset_x.log 2>&1 || { tail -5 $(BUILD)/reset_x.log; exit 1; }
+	grep 'RESET_X PASS' $(BUILD)/reset_x.log
+
+# the same check with no reset at all must fail
+check-reset-bad: $(BUILD)/reset_x.f
+	if $(call simulate,$(BUILD)/reset_x.f,reset_x_tb,+reset_cycles=0) > $(BUILD)/reset_x_bad.log 2>&1; then \
+	  echo 'check-reset-bad: the check passed without a reset'; exit 1; \
+	else grep -m1 'RESET_X FAIL' $(BUILD)/reset_x_bad.log; echo 'check-reset-bad: the check failed as it must'; fi
+
+signoff-early: $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+
+ci: model-test bench flow-ci check-floorplan-bad check-reset check-reset-bad signoff-early

@@ -16,3 +16,20 @@ sdc = ["constraints/pdec_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# the reset controller is a neighbour on the north edge (see the specification, Resets)
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+
+# scan ports are static in functional mode; they take the shift mode's share of the period
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]

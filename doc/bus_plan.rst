@@ -1,0 +1,96 @@
+Bus plan
+========
+
+Four buses cross the block east-west: the fill write bus from the fill
+pipeline to the four banks, the fetch address from the east request
+register to the banks, the read return from the banks to the east output
+register, and the redirect feedthrough. Each runs between register
+stations at fixed x positions, on the horizontal layers M4 and M6, with
+repeaters at a fixed spacing between stations. Positions are x coordinates
+in um from the west edge of the die. The routed design must place every
+station within 10 um of the position given here.
+
+Outline
+-------
+
+The positions follow from the outline of the first full synthesis (48,326
+cells, 17,730 um2 of cells and macros, ``SCAN_BYTES`` = 32):
+
+=============================== ============ ===========================
+Item                            Value        Derivation
+=============================== ============ ===========================
+core area                       34,096 um2   17,730 / 0.52
+core height                     124.2 um     460 rows of 0.27 um, nearest
+                                             to (34,096 / 2.2) ^ 0.5
+core width                      274.5 um     core area / height
+core origin                     (1.08, 1.08)
+bank width                      41.44 um     2 x 16.72 + 8 um pin channel
+array width                     171.8 um     4 banks and three 2 um gaps
+east region                     39.9 um      spare width x 40 / 103
+array x range                   63.9 to      west region of 62.9 um
+                                235.7
+bank b pin channel centre       84.7, 128.1, bank x + 16.72 + 4
+                                171.5, 215.0
+keep-out                        176.6 to     centred at 2/3 of the core
+                                191.6        width, mid-height
+=============================== ============ ===========================
+
+The floorplan script computes the same figures from the netlist. They are
+frozen with the outline at RTL freeze, and this table is updated then.
+
+Wire and repeater figures
+-------------------------
+
+The kit's extraction figures give 20.3 ohm/um and 0.189 fF/um on M4, and
+11.9 ohm/um and 0.176 fF/um on M6. An LVT BUFx4 at SS has about 26 ps of
+intrinsic delay, a drive resistance of 1.28 kohm (from the slope of its
+delay table between 46 and 92 fF) and 0.6 fF of input capacitance. For a
+segment of length L, the delay is about 26 + 1.28 (0.6 + c L) + 0.38 r c
+L^2 ps, which per um is least at L = 135 um on M4 (0.64 ps/um) and 184 um
+on M6 (0.52 ps/um). The plan spaces repeaters at 100 um on M4 and 130 um on
+M6, which costs under 3% of delay against the optimum and keeps every
+segment's slew under about 60 ps at SS.
+
+Stations
+--------
+
+=================== ======= ====================================== ============================== ========= ==========
+Bus                 Width   Source station (x)                     Receiving stations (x)         Layers    Repeaters
+=================== ======= ====================================== ============================== ========= ==========
+fill write          268     write station at the array's west      bank write registers in each   M4, M6    none over
+                            end, 60.0                              pin channel: 84.7, 128.1,                43 um hops
+                                                                   171.5, 215.0
+fetch address       23      east request register, 262.0          bank address registers in      M4, M6    one at
+                                                                   each pin channel: 215.0,                 about
+                                                                   171.5, 128.1, 84.7                       100 um
+read return         128 + 2 read registers in each pin channel:   bank mux register at the       M4, M6    one at
+                            84.7, 128.1, 171.5, 215.0              array's east end, 240.0, then            about
+                                                                   east output register, 262.0              100 um
+redirect            49      west register, 6.0                     middle register, 138.3, then   M6        one per
+                                                                   east register, 270.0                     hop
+=================== ======= ====================================== ============================== ========= ==========
+
+The fill write bus is 256 bits of mark words, eight address bits, two
+macro-select bits and two enables. Each bank's register takes its own
+64-bit word, so the bus narrows by 64 bits at each pin channel. The fetch
+address is two 10-bit line indexes, the 2-bit first chunk and a valid bit.
+The read return is the two 64-bit words of the window and their two valid
+bits. The redirect is 48 address bits and a valid bit.
+
+No station and no repeater stands in the keep-out. The buses cross it on M4
+to M7 and pass it through the 12 um lanes beside it.
+
+Timing per hop
+--------------
+
+=============================== ========= =================================
+Hop                             Length    Estimate at SS
+=============================== ========= =================================
+write station to bank 3         155 um    100 ps of wire and repeater
+east request to bank 0          177 um    115 ps
+read register to bank mux       155 um    100 ps, with a 4:1 select
+redirect, each hop              132 um    85 ps
+=============================== ========= =================================
+
+Each hop has one clock cycle, so every bus meets 1.0 ns with more than half
+the cycle to spare at SS.
