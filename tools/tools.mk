@@ -19,3 +19,6 @@ TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) $(EQUIVALENCE_SCRIPT) $(LAYOUT_SETT
 
 # four-state simulation: file list, top, plusargs
 simulate = poppy sim -f $(1) --top $(2) $(3)
+
+# a gate-level netlist on the kit's cell models, with their timing blocks left out
+simulate_netlist = $(call simulate,$(1),$(2),--timescale 1ns/10ps -nospecify --threads 4 $(3))
