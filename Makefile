@@ -13,6 +13,7 @@ export SDC_FILE := $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place flow-ci equivalence check-floorplan check-floorplan-bad images clean FORCE
+.PHONY: cts route eco final gds views layout layout-images
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -20,6 +21,13 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 equivalence: $(BUILD)/equivalence.pass
 flow-ci: place equivalence check-floorplan
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+eco: $(BUILD)/7_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib
+layout: gds views
 
 # a stage is redone when the checksum of its inputs changes, whatever their dates
 define inputs_sum
@@ -57,7 +65,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.sum
 	INPUT_DB=$(BUILD)/2_floorplan.odb /usr/bin/time -f 'pdn: %e s' $(call layout,flow/pdn.tcl,$(BUILD)/pdn.log) > /dev/null
 
 # global placement, scan stitching and the netlist written from it
-$(BUILD)/place.sum: $(BUILD)/3_pdn.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
+$(BUILD)/place.sum: $(BUILD)/3_pdn.odb $(SETUP) flow/place.tcl flow/stations.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/4_place.odb: $(BUILD)/place.sum
@@ -65,6 +73,60 @@ $(BUILD)/4_place.odb: $(BUILD)/place.sum
 	@cat $(BUILD)/reports/place_figures.txt
 
 $(BUILD)/4_place.v $(BUILD)/4_place.def $(BUILD)/scan_chains.txt: $(BUILD)/4_place.odb
+
+# clock tree, then port budgets from it and timing repair
+$(BUILD)/cts.sum: $(BUILD)/4_place.odb $(SETUP) flow/clock.tcl $(SDC_FILES) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.sum
+	INPUT_DB=$(BUILD)/4_place.odb /usr/bin/time -f 'cts: %e s' $(call layout,flow/clock.tcl,$(BUILD)/cts.log) > /dev/null
+	@cat $(BUILD)/reports/cts_figures.txt
+
+# global route with repair, detailed route and fillers
+$(BUILD)/route.sum: $(BUILD)/5_cts.odb $(SETUP) flow/route.tcl $(SDC_FILES) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/6_route.odb: $(BUILD)/route.sum
+	INPUT_DB=$(BUILD)/5_cts.odb /usr/bin/time -f 'route: %e s' $(call layout,flow/route.tcl,$(BUILD)/route.log) > /dev/null
+	@cat $(BUILD)/reports/global_route_figures.txt
+	@grep 'GRT-9010\|GRT-9011' $(BUILD)/route.log | tail -2
+
+# repair of the last misses on extracted wires, routed again
+$(BUILD)/eco.sum: $(BUILD)/6_route.odb $(SETUP) flow/eco.tcl $(SDC_FILES) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/7_eco.odb: $(BUILD)/eco.sum
+	INPUT_DB=$(BUILD)/6_route.odb /usr/bin/time -f 'eco: %e s' $(call layout,flow/eco.tcl,$(BUILD)/eco.log) > /dev/null
+	@cat $(BUILD)/reports/eco_figures.txt
+
+# final database, DEF, netlist, parasitics and reports
+$(BUILD)/final.sum: $(BUILD)/7_eco.odb $(SETUP) flow/finish.tcl $(SDC_FILES) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	INPUT_DB=$(BUILD)/7_eco.odb /usr/bin/time -f 'final: %e s' $(call layout,flow/finish.tcl,$(BUILD)/final.log) > /dev/null
+	@cat $(BUILD)/reports/final_figures.txt
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb
+
+# GDS of the routed DEF with the cells' layouts merged in; the fakeram has an abstract only
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+	/usr/bin/time -f 'gds: %e s' klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fakeram_256x64' \
+	  > $(BUILD)/gds.log 2>&1 || { tail -5 $(BUILD)/gds.log; exit 1; }
+	@grep '^merge_gds' $(BUILD)/gds.log
+
+# hand-off views, the Liberty of each corner written in a session of its own
+$(BUILD)/views/pdec_ss.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SDC_FILES)
+	VIEWS_DIR=$(BUILD)/views VIEW_CORNER=slow /usr/bin/time -f 'views slow: %e s' $(call layout,flow/views.tcl,$(BUILD)/views_slow.log) > /dev/null
+
+$(BUILD)/views/pdec_ff.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SDC_FILES)
+	VIEWS_DIR=$(BUILD)/views VIEW_CORNER=fast /usr/bin/time -f 'views fast: %e s' $(call layout,flow/views.tcl,$(BUILD)/views_fast.log) > /dev/null
 
 # equivalence of the placed netlist and the RTL
 $(BUILD)/equivalence.sum: $(BUILD)/4_place.v $(RTL_FILES) $(TOOL_FILES) FORCE
@@ -97,6 +159,13 @@ images: $(BUILD)/4_place.def
 	DEF=$(BUILD)/4_place.def SETTINGS=$(BUILD)/floorplan.json IMAGES=$(BUILD)/images QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/images.tcl > $(BUILD)/images.log 2>&1 || { tail -5 $(BUILD)/images.log; exit 1; }
 	ls $(BUILD)/images
+
+# pictures of the routed layout, copied into runs/ for the README
+layout-images: $(BUILD)/final.def
+	mkdir -p $(BUILD)/images
+	DEF=$(BUILD)/final.def IMAGES=$(BUILD)/images QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_init -exit flow/route_images.tcl > $(BUILD)/route_images.log 2>&1 || { tail -5 $(BUILD)/route_images.log; exit 1; }
+	cp $(BUILD)/images/layout.png $(BUILD)/images/layout_small.png runs/
 
 clean:
 	rm -rf $(BUILD)
@@ -136,3 +205,49 @@ signoff-early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
 
 ci: model-test bench flow-ci check-floorplan-bad check-reset check-reset-bad signoff-early
+
+# bus stations, layout targets and scan shift, on the placed layout or with LAYOUT_STAGE=routed on the final one
+LAYOUT_STAGE ?= placed
+LAYOUT_DEF = $(if $(filter routed,$(LAYOUT_STAGE)),$(BUILD)/final.def,$(BUILD)/4_place.def)
+SCAN_NETLIST = $(if $(filter routed,$(LAYOUT_STAGE)),$(BUILD)/final.v,$(BUILD)/4_place.v)
+.PHONY: check-stations check-stations-bad check-layout check-layout-bad check-scan check-scan-bad
+
+check-stations: $(LAYOUT_DEF) flow/stations.tcl
+	python3 scripts/check_stations.py --def $(LAYOUT_DEF) --plan flow/stations.tcl --stage $(LAYOUT_STAGE) > $(BUILD)/stations.txt; \
+	  status=$$?; cat $(BUILD)/stations.txt; exit $$status
+
+# the station check must fail on one register moved 20 um, and on a bus wire on M8
+check-stations-bad: $(BUILD)/4_place.def flow/stations.tcl
+	python3 tests/stations_bad_cases.py $(BUILD)/4_place.def flow/stations.tcl $(BUILD)/stations_bad
+	python3 scripts/check_stations.py --def $(BUILD)/stations_bad/moved.def --plan flow/stations.tcl --stage placed > $(BUILD)/stations_bad/moved.txt; \
+	  status=$$?; grep FAIL $(BUILD)/stations_bad/moved.txt; \
+	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(BUILD)/stations_bad/moved.txt)" -eq 1 ] && grep -q '^FAIL .* 1 beyond 10 um' $(BUILD)/stations_bad/moved.txt; \
+	  then echo 'check-stations-bad: the check failed on the moved register as it must'; \
+	  else echo 'check-stations-bad: the check did not catch the moved register alone'; exit 1; fi
+	python3 scripts/check_stations.py --def $(BUILD)/stations_bad/layer.def --plan flow/stations.tcl --stage routed > $(BUILD)/stations_bad/layer.txt; \
+	  status=$$?; grep FAIL $(BUILD)/stations_bad/layer.txt; \
+	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(BUILD)/stations_bad/layer.txt)" -eq 1 ] && grep -q '^FAIL .* no wire above M7' $(BUILD)/stations_bad/layer.txt; \
+	  then echo 'check-stations-bad: the check failed on the M8 wire as it must'; \
+	  else echo 'check-stations-bad: the check did not catch the M8 wire alone'; exit 1; fi
+
+check-layout: $(LAYOUT_DEF)
+	python3 scripts/check_layout.py --def $(LAYOUT_DEF) --settings $(BUILD)/floorplan.json --stage $(LAYOUT_STAGE)
+
+# each layout target must fail on a copy spoiled for it
+check-layout-bad: $(BUILD)/4_place.def
+	python3 tests/layout_bad_cases.py $(BUILD)/4_place.def $(BUILD)/floorplan.json $(BUILD)/layout_bad
+
+check-scan: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
+	python3 tests/scan_shift/setup_run.py $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(BUILD)/scan_shift
+	$(call simulate_netlist,$(BUILD)/scan_shift/run.f,scan_shift_tb,) > $(BUILD)/scan_shift/run.log 2>&1; \
+	  status=$$?; grep '^chain\|scan shift' $(BUILD)/scan_shift/run.log; exit $$status
+
+# the shift must fail on a netlist with two chain flops swapped
+check-scan-bad: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
+	python3 tests/scan_shift/swap_flops.py $(SCAN_NETLIST) $(BUILD)/scan_chains.txt $(BUILD)/scan_bad.v
+	python3 tests/scan_shift/setup_run.py $(BUILD)/scan_bad.v $(BUILD)/scan_chains.txt $(BUILD)/scan_bad
+	if $(call simulate_netlist,$(BUILD)/scan_bad/run.f,scan_shift_tb,) > $(BUILD)/scan_bad/run.log 2>&1; then \
+	  echo 'check-scan-bad: the shift passed on swapped flops'; exit 1; \
+	elif grep -q '^chain 0: .* [1-9][0-9]* wrong' $(BUILD)/scan_bad/run.log; then \
+	  grep '^chain 0' $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the check failed as it must'; \
+	else tail -5 $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the shift failed for another reason'; exit 1; fi

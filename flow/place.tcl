@@ -9,6 +9,8 @@ if {![check_setup -verbose]} {
   error "place: the constraints leave gaps"
 }
 
+source flow/stations.tcl
+
 # global placement
 set density 0.60
 global_placement -timing_driven -density $density
