@@ -54,28 +54,49 @@ segment's slew under about 60 ps at SS.
 Stations
 --------
 
-=================== ======= ====================================== ============================== ========= ==========
-Bus                 Width   Source station (x)                     Receiving stations (x)         Layers    Repeaters
-=================== ======= ====================================== ============================== ========= ==========
-fill write          268     write station at the array's west      bank write registers in each   M4, M6    none over
-                            end, 60.0                              pin channel: 84.7, 128.1,                43 um hops
-                                                                   171.5, 215.0
-fetch address       23      east request register, 262.0          bank address registers in      M4, M6    one at
-                                                                   each pin channel: 215.0,                 about
-                                                                   171.5, 128.1, 84.7                       100 um
-read return         128 + 2 read registers in each pin channel:   bank mux register at the       M4, M6    one at
-                            84.7, 128.1, 171.5, 215.0              array's east end, 240.0, then            about
-                                                                   east output register, 262.0              100 um
-redirect            49      west register, 6.0                     middle register, 138.3, then   M6        one per
-                                                                   east register, 270.0                     hop
-=================== ======= ====================================== ============================== ========= ==========
+.. list-table::
+   :header-rows: 1
 
-The fill write bus is 256 bits of mark words, eight address bits, two
-macro-select bits and two enables. Each bank's register takes its own
-64-bit word, so the bus narrows by 64 bits at each pin channel. The fetch
-address is two 10-bit line indexes, the 2-bit first chunk and a valid bit.
-The read return is the two 64-bit words of the window and their two valid
-bits. The redirect is 48 address bits and a valid bit.
+   * - Bus
+     - Width
+     - Source station (x)
+     - Receiving stations (x)
+     - Layers
+     - Repeaters
+   * - fill write
+     - 267
+     - write station at the array's west end, 60.0
+     - bank write registers in each pin channel: 84.7, 128.1, 171.5, 215.0
+     - M4, M6
+     - one at about 100 um
+   * - fetch address
+     - 23
+     - east request register, 262.0
+     - bank address registers in each pin channel: 215.0, 171.5, 128.1, 84.7
+     - M4, M6
+     - one at about 100 um
+   * - read return
+     - 4 x 64, then 128 + 2
+     - read registers in each pin channel: 84.7, 128.1, 171.5, 215.0
+     - bank mux register at the array's east end, 240.0, then the east output register, 262.0
+     - M4, M6
+     - one at about 100 um
+   * - redirect
+     - 49
+     - west register, 6.0
+     - middle register, 138.3, then east register, 270.0
+     - M6
+     - one per hop
+
+The fill write bus is 256 bits of mark words, the 10-bit line index (eight
+address bits and two macro-select bits) and a valid bit. Each bank's
+register takes its own 64-bit word, so the bus narrows by 64 bits at each
+pin channel. The fetch address is two 10-bit line indexes, the 2-bit first
+chunk and a valid bit. The read return carries each bank's 64-bit word from
+its pin channel to the bank mux register, so it grows by 64 bits at each
+pin channel on its way east. From the bank mux register it is the two
+64-bit words of the window and their two valid bits. The redirect is 48
+address bits and a valid bit.
 
 No station and no repeater stands in the keep-out. The buses cross it on M4
 to M7 and pass it through the 12 um lanes beside it.
