@@ -107,6 +107,8 @@ module ctrl_core (
         debug_waiting <= 1'b0;
       end
 
+      // an acknowledge comes four edges after a parity clear, so the cleared
+      // bit has crossed to the fabric no later than the acknowledge
       if (start & (fabric_kind != KIND_DEBUG)) begin
         settling <= 1'b1;
         settle_count <= '0;
@@ -126,8 +128,6 @@ module ctrl_core (
     end
   end
 
-  // an acknowledge comes four edges after a parity clear, so the cleared
-  // bit has crossed to the fabric no later than the acknowledge
   assign invalidate = invalidate_request | (enable_sync & ~core_enable);
 
   // request fields held for the fabric, not reset

@@ -337,6 +337,7 @@ module mark_banks #(
 
   // banks, bank b holds chunk b, macro m holds lines m*256 to m*256+255
   logic [63:0] bank_word [4];
+  logic [3:0]  bank_odd;
 
   for (genvar b = 0; b < 4; b++) begin : bank
     // bank address and write registers in the pin channel
@@ -450,16 +451,18 @@ module mark_banks #(
       assign read_word[m] = word_q;
     end
 
-    // macro mux
+    // macro mux; parity is taken here, ahead of the wire to the window order
     always_comb begin
       bank_word[b] = '0;
       for (int m = 0; m < 4; m++) begin
         bank_word[b] |= {64{read_select[m]}} & read_word[m];
       end
     end
+
+    assign bank_odd[b] = ^bank_word[b];
   end
 
-  // window order and parity
+  // window order
   logic [63:0] word0;
   logic [63:0] word1;
   logic        odd0;
@@ -467,8 +470,8 @@ module mark_banks #(
 
   assign word0 = bank_word[third_chunk];
   assign word1 = bank_word[third_chunk + 2'd1];
-  assign odd0 = ^word0;
-  assign odd1 = ^word1;
+  assign odd0 = bank_odd[third_chunk];
+  assign odd1 = bank_odd[third_chunk + 2'd1];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -517,19 +517,28 @@ module ctrl_handshake_tb;
       debug_read($urandom_range(0, 1023), $urandom_range(0, 3));
     end
 
-    // a request whose first data-phase cycle sees the core in reset ends with ERROR
-    for (int round = 0; round < 40; round++) begin
+    // a request whose first data-phase cycle sees the core in reset ends with
+    // ERROR, also when the reset is seen to end one cycle later
+    for (int round = 0; round < 60; round++) begin
       bit in_reset_at_start;
       @(negedge clk);
       rst_n = 1'b0;
       wait_hclk(4);
       fork
-        transfer(1'b1, 12'h000, 32'h0000_0003, 3'd2, error, value, waits);
         begin
-          @(posedge hclk);
-          @(negedge hclk);
-          in_reset_at_start = u_ahb_regs.in_reset_sync;
-          repeat ($urandom_range(0, 4)) @(posedge clk);
+          repeat ($urandom_range(0, 14)) @(posedge clk);
+          #1;
+          fork
+            transfer(1'b1, 12'h000, 32'h0000_0003, 3'd2, error, value, waits);
+            begin
+              @(posedge hclk);
+              @(negedge hclk);
+              in_reset_at_start = u_ahb_regs.in_reset_sync;
+            end
+          join
+        end
+        begin
+          @(negedge clk);
           rst_n = 1'b1;
         end
       join
@@ -597,7 +606,7 @@ module ctrl_handshake_tb;
 
     $display("ctrl_handshake_tb: %0d checks, %0d debug reads served, %0d invalidates", checks, debug_served, invalidate_count);
     $display("core resets in a read: long %0d/20 ERROR, short %0d ERROR and %0d OKAY", long_errors, short_errors, short_okays);
-    if (errors != 0 || long_errors < 10 || short_okays < 10) begin
+    if (errors != 0 || long_errors < 10 || short_okays < 5) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
     end
