@@ -227,7 +227,7 @@ For a chunk that is not valid, its start bits, both slots and its
 overflow bit are all 0.
 
 A chunk whose valid bit is set and whose parity fails sets the sticky
-``STATUS.parity_error``. Parity of a chunk whose valid bit is clear is not
+``STATUS.parity_error``, also while the core sees enable at 0. Parity of a chunk whose valid bit is clear is not
 checked, because the SRAMs hold random data at power-up.
 
 Mark word
@@ -263,7 +263,11 @@ in the cycle that ends at edge 3, so the latency is 3 cycles. There is no
 back-pressure. The redirect input register is reset straight from
 ``rst_n``, so a redirect sampled at edge ``r`` passes. A redirect sampled
 at an edge from ``a`` to ``r - 1`` is lost, and ``redir_out_valid`` is low
-in every cycle in which ``rst_n`` is low.
+in every cycle in which ``rst_n`` is low. In general a redirect sampled at
+edge ``e`` is lost when ``e`` lies from ``a`` to ``r - 1``, when a later
+stage would load it at an edge from ``a + 1`` to ``r`` (at ``e + 1`` or
+``e + 2``), or when it would appear in a cycle in which ``rst_n`` is low
+(the cycle that ends at ``e + 3``).
 
 Control registers
 -----------------
@@ -291,7 +295,9 @@ a zero-wait OKAY. Reads have no side effects and complete with no wait
 state. Writes to ``DBG_DATA_LO`` and ``DBG_DATA_HI`` are ignored with OKAY.
 A transfer whose ``haddr[11:0]`` is not in the table, whose ``haddr[1:0]``
 is not 0, or whose ``hsize`` is not 2 (word) gets a two-cycle ERROR
-response and changes nothing.
+response and changes nothing. A write to ``CTRL``, ``STATUS`` or
+``DBG_SEL`` has at least one wait state, because its data decides whether
+it makes a request into the core.
 
 ``CTRL.enable`` and ``CTRL.parity_inject`` reach the core through
 synchronizers. While the core sees enable at 0, fills are accepted and
@@ -317,11 +323,16 @@ until the core has finished it:
 The data phase holds ``hreadyout`` low until the core acknowledges, then
 ends with OKAY. It ends with ERROR instead, and leaves ``DBG_DATA``
 unchanged, when ``STATUS.core_in_reset`` is 1 at its start or becomes 1
-before the acknowledge. A request that the fabric does not see fail,
+before the acknowledge. The register write itself (the ``CTRL`` fields or
+``DBG_SEL``) takes place in either case. A request that the fabric does not see fail,
 because the core's reset was too short to show in ``core_in_reset``, is
 carried out by the core after its reset and ends with OKAY and the right
 word. ``STATUS.busy`` is 1 while a request is in flight and while the
-fabric waits before the next one.
+fabric waits before the next one. After each request the fabric waits
+until the acknowledge has fallen and then six more ``hclk`` cycles, and a
+returned word whose tag does not match makes the fabric withdraw the
+request and raise it again. Both rules assume an ``hclk`` period under
+4 ns.
 
 In the core, a debug read takes the SRAM slot of one bank, after any fill
 write of that edge and ahead of fetches. The slot is chosen at least four
@@ -337,14 +348,21 @@ Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``fill_ready``, ``fetch_ready``, ``mark_valid``, ``fill_done`` and
-``redir_out_valid`` are low in every cycle in which ``rst_n`` is low, and
-``fill_ready`` and ``fetch_ready`` are also low in the cycle that ends at
-edge ``r``. A fill beat or fetch request can therefore be accepted at edge
+``redir_out_valid`` are low in every cycle in which ``rst_n`` is low. In general a redirect sampled at
+edge ``e`` is lost when ``e`` lies from ``a`` to ``r - 1``, when a later
+stage would load it at an edge from ``a + 1`` to ``r`` (at ``e + 1`` or
+``e + 2``), or when it would appear in a cycle in which ``rst_n`` is low
+(the cycle that ends at ``e + 3``).
+``fill_ready``, ``fetch_ready``, ``mark_valid`` and ``fill_done`` are also
+low in every cycle that ends at an edge from ``a + 1`` to ``r``, while the
+core logic is in reset. A fill beat or fetch request can therefore be accepted at edge
 ``r + 1`` at the earliest, and is accepted there if offered. A core reset
 clears every pipeline and every line valid bit. A request or line whose
 ``mark_valid`` or ``fill_done`` would appear in the cycle that ends at
-edge ``a`` or later is lost, and a half-delivered line is dropped. The
-SRAM contents, the data outputs and the fabric registers are not changed.
+edge ``a`` or later is lost, and a half-delivered line is dropped. A core
+reset does not clear the SRAMs. A fill write that has reached the bank
+registers when the reset arrives can still complete, and its line stays
+invalid. The data outputs and the fabric registers are not changed.
 ``STATUS.parity_error`` is cleared and ``STATUS.core_in_reset`` reads 1
 while the core is in reset, after the synchronizer's delay.
 

@@ -365,7 +365,8 @@ class FetchWindow:
 def fetch_align(marks, next_marks, fetch_address):
     """Window seen by the decoder for a fetch at fetch_address.
 
-    A slot that is empty or ends below the fetch byte is all zero."""
+    A slot that is empty or ends below the fetch byte is all zero. Only
+    direct branches (types 1 to 3) get a target; the others show 0."""
     chunk = fetch_address >> 4 & 3
     first = unpack_mark(marks[chunk])
     second = unpack_mark(marks[chunk + 1] if chunk < 3 else next_marks[0])
@@ -382,6 +383,8 @@ def fetch_align(marks, next_marks, fetch_address):
             if branch_type == NONE or window_end < fetch_byte:
                 slots.append(FetchSlot(0, 0, 0))
                 continue
-            target = (base + 16 * half + _signed(offset, 16)) % (1 << ADDRESS_BITS)
+            target = 0
+            if branch_type in (CONDITIONAL, DIRECT_JUMP, DIRECT_CALL):
+                target = (base + 16 * half + _signed(offset, 16)) % (1 << ADDRESS_BITS)
             slots.append(FetchSlot(branch_type, window_end, target))
     return FetchWindow(starts, tuple(slots), (first["overflow"], second["overflow"]))
