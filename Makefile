@@ -75,7 +75,7 @@ $(BUILD)/4_place.odb: $(BUILD)/place.sum
 $(BUILD)/4_place.v $(BUILD)/4_place.def $(BUILD)/scan_chains.txt: $(BUILD)/4_place.odb
 
 # clock tree, then port budgets from it and timing repair
-$(BUILD)/cts.sum: $(BUILD)/4_place.odb $(SETUP) flow/clock.tcl $(SDC_FILES) FORCE
+$(BUILD)/cts.sum: $(BUILD)/4_place.odb $(SETUP) flow/clock.tcl flow/ports.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/5_cts.odb: $(BUILD)/cts.sum
@@ -83,7 +83,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.sum
 	@cat $(BUILD)/reports/cts_figures.txt
 
 # global route with repair, detailed route and fillers
-$(BUILD)/route.sum: $(BUILD)/5_cts.odb $(SETUP) flow/route.tcl $(SDC_FILES) FORCE
+$(BUILD)/route.sum: $(BUILD)/5_cts.odb $(SETUP) flow/route.tcl flow/ports.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/6_route.odb: $(BUILD)/route.sum
@@ -92,7 +92,7 @@ $(BUILD)/6_route.odb: $(BUILD)/route.sum
 	@grep 'GRT-9010\|GRT-9011' $(BUILD)/route.log | tail -2
 
 # repair of the last misses on extracted wires, routed again
-$(BUILD)/eco.sum: $(BUILD)/6_route.odb $(SETUP) flow/eco.tcl $(SDC_FILES) FORCE
+$(BUILD)/eco.sum: $(BUILD)/6_route.odb $(SETUP) flow/eco.tcl flow/ports.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/7_eco.odb: $(BUILD)/eco.sum
@@ -107,6 +107,7 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 	INPUT_DB=$(BUILD)/7_eco.odb /usr/bin/time -f 'final: %e s' $(call layout,flow/finish.tcl,$(BUILD)/final.log) > /dev/null
 	@cat $(BUILD)/reports/final_figures.txt
 
+# make keeps the old dates of these files within a run, so the steps after them depend on final.odb
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb
 
 # GDS of the routed DEF with the cells' layouts merged in; the fakeram has an abstract only
@@ -115,17 +116,17 @@ GDS_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATF
   $(PLATFORM)/lef/fakeram_256x64.lef
 GDS_CELLS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 	/usr/bin/time -f 'gds: %e s' klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final.def -rd out=$@ \
 	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fakeram_256x64' \
 	  > $(BUILD)/gds.log 2>&1 || { tail -5 $(BUILD)/gds.log; exit 1; }
 	@grep '^merge_gds' $(BUILD)/gds.log
 
 # hand-off views, the Liberty of each corner written in a session of its own
-$(BUILD)/views/pdec_ss.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SDC_FILES)
+$(BUILD)/views/pdec_ss.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
 	VIEWS_DIR=$(BUILD)/views VIEW_CORNER=slow /usr/bin/time -f 'views slow: %e s' $(call layout,flow/views.tcl,$(BUILD)/views_slow.log) > /dev/null
 
-$(BUILD)/views/pdec_ff.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl $(SDC_FILES)
+$(BUILD)/views/pdec_ff.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
 	VIEWS_DIR=$(BUILD)/views VIEW_CORNER=fast /usr/bin/time -f 'views fast: %e s' $(call layout,flow/views.tcl,$(BUILD)/views_fast.log) > /dev/null
 
 # equivalence of the placed netlist and the RTL
@@ -161,7 +162,7 @@ images: $(BUILD)/4_place.def
 	ls $(BUILD)/images
 
 # pictures of the routed layout, copied into runs/ for the README
-layout-images: $(BUILD)/final.def
+layout-images: $(BUILD)/final.odb
 	mkdir -p $(BUILD)/images
 	DEF=$(BUILD)/final.def IMAGES=$(BUILD)/images QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_init -exit flow/route_images.tcl > $(BUILD)/route_images.log 2>&1 || { tail -5 $(BUILD)/route_images.log; exit 1; }
@@ -181,7 +182,7 @@ model-test:
 	python3 model/test_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
 
 # no control output may be unknown after both resets, in four-state simulation
 $(BUILD)/reset_x.f: design.json
@@ -202,9 +203,10 @@ check-reset-bad: $(BUILD)/reset_x.f
 	else grep -m1 'RESET_X FAIL' $(BUILD)/reset_x_bad.log; echo 'check-reset-bad: the check failed as it must'; fi
 
 signoff-early: $(BUILD)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(BUILD)/signoff-early
 
-ci: model-test bench flow-ci check-floorplan-bad check-reset check-reset-bad signoff-early
+ci: model-test bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
+  check-scan check-scan-bad check-reset check-reset-bad signoff-early
 
 # bus stations, layout targets and scan shift, on the placed layout or with LAYOUT_STAGE=routed on the final one
 LAYOUT_STAGE ?= placed
