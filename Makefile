@@ -122,6 +122,16 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 	  > $(BUILD)/gds.log 2>&1 || { tail -5 $(BUILD)/gds.log; exit 1; }
 	@grep '^merge_gds' $(BUILD)/gds.log
 
+# the merge must fail on a DEF streamed without the technology LEF, whose vias are then lost
+.PHONY: check-gds-bad
+check-gds-bad: $(BUILD)/final.odb flow/merge_gds.py
+	mkdir -p $(BUILD)/gds_bad
+	if klayout -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/gds_bad/final.gds \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(filter-out %_tech_1x_201209.lef,$(GDS_LEFS))" -rd cells="$(GDS_CELLS)" \
+	  -rd empty='fakeram_256x64' > $(BUILD)/gds_bad/merge.log 2>&1; then \
+	  echo 'check-gds-bad: the merge passed without the technology LEF'; exit 1; \
+	else grep '^merge_gds: .* vias of the DEF have no layout' $(BUILD)/gds_bad/merge.log && echo 'check-gds-bad: the merge failed as it must'; fi
+
 # hand-off views, the Liberty of each corner written in a session of its own
 $(BUILD)/views/pdec_ss.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
 	VIEWS_DIR=$(BUILD)/views VIEW_CORNER=slow /usr/bin/time -f 'views slow: %e s' $(call layout,flow/views.tcl,$(BUILD)/views_slow.log) > /dev/null
@@ -182,7 +192,7 @@ model-test:
 	python3 model/test_model.py
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 # no control output may be unknown after both resets, in four-state simulation
 $(BUILD)/reset_x.f: design.json

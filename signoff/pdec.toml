@@ -33,3 +33,32 @@ input_ns = [0.0, 0.2]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.2]
+
+# clock-domain crossings between clk and hclk (see the specification, Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.fabric_enable", "u_ahb_regs.fabric_parity_inject", "u_ahb_regs.fabric_request", "u_ctrl_core.core_acknowledge", "u_ctrl_core.parity_error", "rst_q"]
+reason = "levels into two-flop synchronizers: enable, parity inject and the request to clk; the acknowledge, the sticky parity error and the core's reset state to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.fabric_kind", "u_ahb_regs.fabric_line", "u_ahb_regs.fabric_chunk", "u_ahb_regs.fabric_tag"]
+reason = "request data held in the fabric from before the request rises until the acknowledge has crossed back; the core samples it only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl_core.core_tag", "u_ctrl_core.core_word"]
+reason = "acknowledge data held in the core while the acknowledge is high; the fabric samples it only behind the synchronized acknowledge"
+
+# inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register is wider than 12 bits, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which a slave without bursts treats alike"
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
