@@ -131,7 +131,9 @@ their value is undefined until the first transfer after power-up. A data
 output changes only in a cycle in which its valid output is high (for
 ``hrdata``, in the last cycle of a read data phase), or within one cycle
 after a cycle in which the reset of its domain is low. Otherwise it holds.
-``scan_out`` is 0 in functional operation.
+``scan_out`` carries no function. The RTL holds it low, and in the
+stitched layout it shows the last flop of each chain, so it is not
+checked in functional operation.
 
 Fill
 ----
