@@ -69,6 +69,7 @@
       "+test=enable",
       "+test=parity",
       "+test=edges",
+      "+test=lines",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
