@@ -7,9 +7,9 @@ proc build_clock_tree {max_skew args} {
 }
 
 # repair on extracted wires, each round routed and extracted again
-proc repair_extracted {hold_margin rules top_layer} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -repair_args -skip_buffer_removal -route_args [list -top_routing_layer $top_layer]
+proc repair_extracted {setup_margin hold_margin rules top_layer} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    -route_args [list -top_routing_layer $top_layer]
 }
 
 # markers that extraction or an edit left on a routed design are mended; returns those that remain
