@@ -1,0 +1,9 @@
+run,stage,rtl,cells,cell_area_um2,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,router_markers,signoff_setup_ps,signoff_hold_ps,result
+layout_1,place,5e10b16 working tree (48326 synthesized),,,2.2,0.0,-9.8,,,,,
+layout_1,cts,5e10b16 working tree (48326 synthesized),,,-9.1,-9.1,20.0,,,,,
+layout_1,global_route,5e10b16 working tree (48326 synthesized),,,-2.2,-2.2,19.2,4 over derated (0 over tracks),,,,
+layout_1,final,5e10b16 working tree (48326 synthesized),61544,8573.8,12.5,0.0,20.6,4 over derated (0 over tracks),0,33.8,20.1,slack and clocks pass; electrical fails on hsize[0] and hsize[2] without a port buffer
+layout_2,place,345bb15 (47434 synthesized),,,-79.5,-206.1,-9.8,,,,,
+layout_2,cts,345bb15 (47434 synthesized),,,-69.1,-69.1,18.7,,,,,
+layout_2,global_route,345bb15 (47434 synthesized),,,-13.6,-15.2,18.9,10 over derated (0 over tracks),,,,
+layout_2,final,345bb15 (47434 synthesized),62459,8710.9,-1.2,-1.2,20.4,10 over derated (0 over tracks),0,34.1,19.6,slack electrical clocks placement grid macros routing drc (76 of 377 windows) and lvs pass; power and ir not run
