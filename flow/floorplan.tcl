@@ -35,16 +35,13 @@ if {[llength $macros] != 16} {
   error "expected 16 instances of $macro_master, found [llength $macros]"
 }
 
-# outline at the starting utilization, long axis east-west
+# outline frozen at RTL freeze: 52% starting utilization of the synthesized netlist (6,712 um2 of cells and
+# 11,236 um2 of macros), 460 rows, the width taking up the rounding of the rows
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
-# the north macros have their M4 pins on tracks only for a row count of 4 modulo 8
-set rows [expr {int(round(($height / $row_height - 4) / 8.0)) * 8 + 4}]
+set rows 460
 set core_height [expr {$rows * $row_height}]
-# the width takes up the rounding of the rows, so the utilization stays exact
-set core_width [expr {round($core_area / $core_height / 0.108) * 0.108}]
+set core_width 277.884
 # a margin of 1.08 um keeps rows, sites and M1 to M4 tracks in step with the die, and puts the pins of the
 # mirrored south macros on M4 tracks
 set margin 1.08
