@@ -13,30 +13,32 @@ station within 10 um of the position given here.
 Outline
 -------
 
-The positions follow from the outline of the first full synthesis (48,326
-cells, 17,730 um2 of cells and macros, ``SCAN_BYTES`` = 32):
+The positions follow from the outline frozen at RTL freeze. Synthesis of
+the frozen RTL gives 47,434 cells, of which 6,712 um2 are standard cells
+and 11,236 um2 are the 16 macros (``SCAN_BYTES`` = 32).
 
 =============================== ============ ===========================
 Item                            Value        Derivation
 =============================== ============ ===========================
-core area                       34,096 um2   17,730 / 0.52
+core area                       34,513 um2   17,948 / 0.52
 core height                     124.2 um     460 rows of 0.27 um, nearest
-                                             to (34,096 / 2.2) ^ 0.5
-core width                      274.5 um     core area / height
-core origin                     (1.08, 1.08)
+                                             to (34,513 / 2.2) ^ 0.5 with
+                                             4 rows modulo 8
+core width                      277.884 um   core area / height, on the
+                                             0.108 um grid
+core origin                     (1.08, 1.08) die margin on every side
+die                             280.044 x
+                                126.36 um
 bank width                      41.44 um     2 x 16.72 + 8 um pin channel
-array width                     171.8 um     4 banks and three 2 um gaps
-east region                     39.9 um      spare width x 40 / 103
-array x range                   63.9 to      west region of 62.9 um
-                                235.7
-bank b pin channel centre       84.7, 128.1, bank x + 16.72 + 4
-                                171.5, 215.0
-keep-out                        176.6 to     centred at 2/3 of the core
-                                191.6        width, mid-height
+array width                     171.76 um    4 banks and three 2 um gaps
+east region                     41.2 um      spare width x 40 / 103
+array x range                   66.0 to      west region of 64.9 um
+                                237.7
+bank b pin channel centre       86.7, 130.1, bank x + 16.72 + 4
+                                173.6, 217.0
+keep-out                        178.8 to     centred at 2/3 of the core
+                                193.8        width, mid-height
 =============================== ============ ===========================
-
-The floorplan script computes the same figures from the netlist. They are
-frozen with the outline at RTL freeze, and this table is updated then.
 
 Wire and repeater figures
 -------------------------
@@ -65,26 +67,26 @@ Stations
      - Repeaters
    * - fill write
      - 267
-     - write station at the array's west end, 60.0
-     - bank write registers in each pin channel: 84.7, 128.1, 171.5, 215.0
+     - write station at the array's west end, 62.0
+     - bank write registers in each pin channel: 86.7, 130.1, 173.6, 217.0
      - M4, M6
      - one at about 100 um
    * - fetch address
      - 23
-     - east request register, 262.0
-     - bank address registers in each pin channel: 215.0, 171.5, 128.1, 84.7
+     - east request register, 264.0
+     - bank address registers in each pin channel: 217.0, 173.6, 130.1, 86.7
      - M4, M6
      - one at about 100 um
    * - read return
      - 4 x 64, then 128 + 2
-     - read registers in each pin channel: 84.7, 128.1, 171.5, 215.0
-     - bank mux register at the array's east end, 240.0, then the east output register, 262.0
+     - read registers in each pin channel: 86.7, 130.1, 173.6, 217.0
+     - bank mux register at the array's east end, 242.0, then the east output register, 264.0
      - M4, M6
      - one at about 100 um
    * - redirect
      - 49
      - west register, 6.0
-     - middle register, 138.3, then east register, 270.0
+     - middle register, 140.0, then east register, 273.0
      - M6
      - one per hop
 
@@ -97,6 +99,11 @@ its pin channel to the bank mux register, so it grows by 64 bits at each
 pin channel on its way east. From the bank mux register it is the two
 64-bit words of the window and their two valid bits. The redirect is 48
 address bits and a valid bit.
+
+The placement holds each station's registers within 6 um of its position
+by a placement region, and ``flow/stations.tcl`` keeps the same table for
+the regions and for the station check (``make check-stations``), which
+fails when any station register lies more than 10 um from its position.
 
 No station and no repeater stands in the keep-out. The buses cross it on M4
 to M7 and pass it through the 12 um lanes beside it.
