@@ -263,3 +263,10 @@ check-scan-bad: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 	elif grep -q '^chain 0: .* [1-9][0-9]* wrong' $(BUILD)/scan_bad/run.log; then \
 	  grep '^chain 0' $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the check failed as it must'; \
 	else tail -5 $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the shift failed for another reason'; exit 1; fi
+
+# the whole block from a clean checkout: layout to GDS and views, the own checks on the routed layout, then sign-off
+.PHONY: signoff
+signoff: layout
+	$(MAKE) check-floorplan check-reset
+	$(MAKE) check-stations check-layout check-scan LAYOUT_STAGE=routed
+	signoff run $(SIGNOFF_CONFIG)
