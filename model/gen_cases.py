@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+from dataclasses import dataclass
 
 import pdec_model as model
 import random_encodings as candidates
@@ -160,6 +161,347 @@ def make_lines(seed):
     lines = fixed_lines()
     for make, count in CATEGORIES:
         lines.extend(make(rng) for _ in range(count))
+    return lines + sweep_lines()
+
+
+# position sweep
+
+WINDOW_BYTES = 32
+FILLER = 0x90
+SEGMENT_PREFIXES = [0x2E, 0x36, 0x3E, 0x26, 0x64, 0x65, 0xF0, 0xF2, 0xF3]
+REL8_OPCODES = list(range(0x70, 0x80)) + [0xE0, 0xE1, 0xE2, 0xE3, 0xEB]
+# vector map 1 opcodes at and next to the imm8 and no-ModRM classes
+VECTOR_OPCODES = [0x77, 0x70, 0x73, 0x74, 0x76, 0x6F, 0xC2, 0xC3, 0xC4, 0xC6, 0xC7, 0x10]
+# target offsets at the 16-bit edges and where the high half carries
+EDGE_OFFSETS = [32767, 32768, -32768, -32769, 0, -1]
+RAW_DISPLACEMENTS = [0x0000FFFF, 0xFFFF0000, 0x7FFFFFFF, 0x80000000]
+
+
+@dataclass
+class Piece:
+    data: bytes
+    anchor: int          # offset in data of the byte placed at position
+    position: int        # window position, 32 and above only in the lookahead of window 0
+
+    @property
+    def start(self):
+        return self.position - self.anchor
+
+
+def prefix_run(length, salt):
+    """Legacy prefixes other than 66 and 67, with REX bytes inside but never last."""
+    run = []
+    for index in range(length):
+        value = salt * 7 + index * 5
+        if index % 4 == 2 and index < length - 1:
+            run.append(0x40 | value % 16)
+        else:
+            run.append(SEGMENT_PREFIXES[value % len(SEGMENT_PREFIXES)])
+    return run
+
+
+def pair_lines(line_count, target, pick, tail):
+    """Lines of two-byte units, and pieces for the samples that they leave out.
+
+    Each line leaves one even position out: it has a filler byte at the gap,
+    odd unit starts up to byte 31 and on, and a second gap, so that byte 31
+    starts a unit whose second byte is byte 32. Every position that has fewer
+    than target samples after the lines gets the rest as pieces, each unit
+    followed by tail and cut to one instruction."""
+    lines = []
+    samples = [0] * WINDOW_BYTES
+    for index in range(line_count):
+        gap = 2 * (index % 15)
+        starts = list(range(0, gap, 2)) + list(range(gap + 1, gap + 33, 2)) + list(range(gap + 34, 63, 2))
+        line = bytearray([FILLER] * model.LINE_BYTES)
+        for start in starts:
+            position = start % WINDOW_BYTES
+            line[start:start + 2] = pick(position, samples[position], line, start)
+            samples[position] += 1
+        lines.append(bytes(line))
+    pieces = []
+    for position in range(WINDOW_BYTES):
+        for sample in range(samples[position], target):
+            unit = pick(position, sample, bytearray(2), 0)
+            pieces.append(cut_piece(list(unit) + tail, position))
+    return lines, pieces
+
+
+def escape_pick(position, sample, line, start):
+    return bytes([0x0F, (sample * 157 + position * 53) % 256])
+
+
+def modrm_pick(position, sample, line, start):
+    form = (sample + position) % 32
+    opcode, reg = [(opcode, reg) for opcode in (0xF6, 0xF7, 0xFF) for reg in range(8)][(sample + 5 * position) % 24]
+    return bytes([opcode, (form >> 3) << 6 | reg << 3 | form & 7])
+
+
+def vex_map_pick(position, sample, line, start):
+    opcode_map = (sample + position) % 32
+    choices = [high << 5 | opcode_map for high in range(8)]
+    # the unit before is map 1 and takes this byte as its opcode
+    if start >= 2 and line[start - 2] == 0xC4 and line[start - 1] & 0x1F == 1:
+        wanted = [value for value in choices if value in VECTOR_OPCODES]
+        if wanted:
+            return bytes([0xC4, wanted[sample % len(wanted)]])
+    return bytes([0xC4, choices[(sample * 3 + position) % 8]])
+
+
+def evex_map_pick(position, sample, line, start):
+    return bytes([0x62, ((sample * 5 + position * 3) % 16) << 4 | (sample + position) % 8])
+
+
+def branch_displacement(offset, opcode_position, length):
+    chunk_end = (opcode_position + length - 1) % model.CHUNK_BYTES
+    return (offset - chunk_end - 1) & 0xFFFFFFFF
+
+
+def rel32_pieces():
+    """E8, E9 and 0F 8x with every edge offset at every displacement position."""
+    pieces = []
+    for displacement_position in range(1, 43):
+        lookahead = displacement_position > 32
+        values = [("offset", value) for value in EDGE_OFFSETS] + [("raw", value) for value in RAW_DISPLACEMENTS]
+        if lookahead:
+            values = values[:4]
+        for index, (kind, value) in enumerate(values):
+            choice = (index + displacement_position) % 3
+            if choice == 2 and (displacement_position < 2 or displacement_position - 2 > 40):
+                choice = 0
+            head = [[0xE8], [0xE9], [0x0F, 0x80 + (index + displacement_position) % 16]][choice]
+            opcode_position = displacement_position - len(head)
+            length = len(head) + 4
+            displacement = value if kind == "raw" else branch_displacement(value, opcode_position, length)
+            body = bytes(head) + displacement.to_bytes(4, "little")
+            if opcode_position < WINDOW_BYTES:
+                pieces.append(Piece(body, 0, opcode_position))
+            else:
+                run = prefix_run(min(15 - length, opcode_position - 31 + index % 3), displacement_position + index)
+                pieces.append(Piece(bytes(run) + body, len(run), opcode_position))
+    return pieces
+
+
+def rel8_pieces():
+    pieces = []
+    for opcode_position in range(45):
+        values = [0x7F, 0x80, 0x00, 0xFF] if opcode_position < WINDOW_BYTES else [[0x7F, 0x80][opcode_position % 2]]
+        for index, value in enumerate(values):
+            body = bytes([REL8_OPCODES[(index + 3 * opcode_position) % len(REL8_OPCODES)], value])
+            run = []
+            if opcode_position >= WINDOW_BYTES:
+                run = prefix_run(min(13, opcode_position - 31 + index % 3), opcode_position + index)
+            pieces.append(Piece(bytes(run) + body, len(run), opcode_position))
+    return pieces
+
+
+def tail_pieces():
+    """Branches cut by the line end, in line byte order, with the start byte as position."""
+    heads = [[0xE8], [0xE9], [0x0F, 0x85], [0xEB], [0x74], [0xE2], [0xFF], [0xC2]]
+    pieces = []
+    for head in heads:
+        body = bytes(head) + bytes([0x15, 0x80, 0x00, 0x00, 0x00])
+        length = model.instruction_length(body, 0)
+        for start in range(model.LINE_BYTES + 1 - length, model.LINE_BYTES):
+            pieces.append(Piece(body[:model.LINE_BYTES - start], 0, start))
+    return sorted(pieces, key=lambda piece: piece.position)
+
+
+def run_pieces(variant):
+    """Prefix runs of every length ending at every opcode position, with each immediate rule.
+
+    Variant 1 shifts the opcode and prefix choices and leaves the lookahead out."""
+    pieces = []
+    for position in range(1, 46 if variant == 0 else WINDOW_BYTES):
+        # a run of 16, so that every start sees 0 to 16 prefixes
+        marks = [(0x66, (position + variant) % 7), (0x67, (position * 5 + 3 + variant) % 16)]
+        body = [[0xC3], [0xCB], [0x90], [0xCC]][(position + variant) % 4]
+        pieces.append(build_run(position, 16, marks, body, from_start=True))
+
+        # imm16 or imm32 by 66, or imm32 by REX.W
+        bodies = [[0x05], [0x2D], [0x68], [0xA9], [0x81, 0xC1], [0x69, 0xC2], [0xC7, 0xC3], [0xF7, 0xC4]]
+        body = bodies[(position + 3 * variant) % len(bodies)]
+        size = max(11 - len(body), position - 31)
+        if size <= 12:
+            last = [0x48] if position % 3 == 0 else []
+            marks = [(0x66, 0 if size > 11 - len(body) else (position * 3 + variant) % size)]
+            pieces.append(build_run(position, size, marks, body + [0x34, 0x12, 0x78, 0x56], last))
+
+        # offset size of A0 to A3 by 67
+        size = 6 if position <= 37 else position - 31
+        if size <= 10:
+            marks = [(0x67, 0 if position > 37 else (position + variant) % size)]
+            if (position + variant) % 2:
+                marks.append((0x66, (position + 3) % size))
+            pieces.append(build_run(position, size, marks, [0xA0 + position % 4, 0x88, 0x77, 0x66, 0x55, 0x44, 0x33,
+                                                            0x22, 0x11]))
+
+        # imm64 by a REX.W just before B8 to BF, ignored when a legacy prefix follows it
+        if position <= 36:
+            opcode = [0xB8 + position % 8, 0xEF, 0xCD, 0xAB, 0x89, 0x67, 0x45, 0x23, 0x01]
+            rex = 0x48 | position % 8
+            choice = (position + variant) % 3
+            if choice == 0:
+                pieces.append(build_run(position, 6, [(0x66, position % 5)], opcode, [rex]))
+            elif choice == 1:
+                pieces.append(build_run(position, 6, [], opcode, [rex]))
+            else:
+                pieces.append(build_run(position, 6, [(rex, 4)], opcode))
+
+        # branch types behind a run
+        kinds = [[0xE8] + list((0x1234).to_bytes(4, "little")), [0xEB, 0x40], [0xFF, 0xD0 + position % 8],
+                 [0x0F, 0x80 + position % 16] + list((0x00012345).to_bytes(4, "little")), [0x7A, 0xC0],
+                 [0xE3, 0x10], [0xC2, 0x08, 0x00], [0xFF, 0x25, 0x00, 0x01, 0x00, 0x00],
+                 [0xE9] + list((0xFFFE0000).to_bytes(4, "little"))]
+        if position < WINDOW_BYTES:
+            for index in range(3):
+                body = kinds[(position + 3 * index + variant) % len(kinds)]
+                pieces.append(build_run(position, 15 - len(body), [], body))
+        else:
+            body = [[0xFF, 0xD0 + position % 8], [0xC2, 0x10, 0x00], [0xFF, 0x14, 0x24], [0xFF, 0x6D, 0x08]][position % 4]
+            pieces.append(build_run(position, 15 - len(body), [], body))
+    return pieces
+
+
+def build_run(position, size, marks, body, last=(), from_start=False):
+    """Piece with a run of size prefixes (last at its end, marks at fixed offsets) before body at position.
+
+    Near the window start the run is cut to begin at byte 0 only when from_start
+    is set, and to half the room otherwise, to spread the pieces over the starts."""
+    if position < size:
+        size = position if from_start else (position + 1) // 2
+    if position - size > WINDOW_BYTES - 1 or size < len(last):
+        return None
+    run = prefix_run(size - len(last), position * 11 + len(body)) + list(last)
+    for value, offset in marks:
+        if offset < len(run):
+            run[offset] = value
+    return Piece(chain_cut(bytes(run + body), size), size, position)
+
+
+def form_pieces():
+    """Each ModRM form with SIB and displacement behind each map's opcode bytes."""
+    forms = [[0x04, 0x25] + [0x78, 0x56, 0x34, 0x12], [0x04, 0x8C], [0x44, 0x24, 0x80], [0x84, 0x65] + [0, 0, 0, 0x80],
+             [0x05] + [0x10, 0x00, 0x00, 0x00], [0x41, 0x7F], [0x8A] + [0xFF, 0xFF, 0xFF, 0xFF], [0x03], [0xC5],
+             [0x04, 0x4D] + [0x00, 0x00, 0x01, 0x00]]
+    carriers = [[0x8B], [0x0F, 0xAF], [0x0F, 0x38, 0x00], [0x0F, 0x3A, 0x0F], [0xC5, 0xF8, 0x10], [0xC4, 0xE2, 0x79, 0x00],
+                [0xC4, 0xE3, 0x79, 0x0F], [0x62, 0xF1, 0x7C, 0x48, 0x10], [0xC7], [0xF6], [0x69], [0x80], [0x0F, 0xBA],
+                [0xD8], [0x62, 0xF3, 0x7D, 0x48, 0x23], [0x0F, 0x20], [0xF7]]
+    pieces = []
+    for position in range(WINDOW_BYTES):
+        for index, form in enumerate(forms):
+            head = carriers[(index + 3 * position) % len(carriers)]
+            if head[0] in (0xC7, 0xF6, 0xF7):
+                form = [form[0] & 0xC7] + form[1:]
+            piece = cut_piece(head + form + [0x5A] * 4, position)
+            if position + len(piece.data) <= WINDOW_BYTES or index % 2 == position % 2:
+                pieces.append(piece)
+        # SIB with base 5 and no base register
+        pieces.append(cut_piece([0x8B, 0x04, 0x05 + 0x20 * (position % 8), 0x44, 0x33, 0x22, 0x11], position))
+    return pieces
+
+
+def vector_pieces():
+    """Map 1 opcodes around the imm8 and no-ModRM classes behind C5, C4 and 62, and 0F 38 and 0F 3A groups."""
+    leads = [[0xC5, 0xF8], [0xC4, 0xE1, 0x7D], [0x62, 0xF1, 0x7D, 0x08]]
+    pieces = []
+    for position in range(WINDOW_BYTES):
+        for index, opcode in enumerate(VECTOR_OPCODES):
+            lead = leads[(index + position) % len(leads)]
+            piece = cut_piece(lead + [opcode, 0xC0 + (index + position) % 8, 0x11], position)
+            if position + len(piece.data) <= WINDOW_BYTES or index % 2 == position % 2:
+                pieces.append(piece)
+        for index in range(2):
+            escape = [0x0F, [0x38, 0x3A][(index + position) % 2], [0x00, 0xF0, 0x0F, 0x38][(index + position) % 4]]
+            modrm = [[0xC0], [0x44, 0x24, 0x08], [0x80, 0, 0, 0, 0], [0x05, 1, 0, 0, 0]][(index + position) % 4]
+            pieces.append(cut_piece(escape + modrm + [0x99], position))
+    return pieces
+
+
+def cut_piece(body, position):
+    return Piece(chain_cut(bytes(body), 0), 0, position)
+
+
+def chain_cut(data, anchor):
+    """data up to the end of the instruction that holds byte anchor, walked from byte 0.
+
+    A run of 15 or more prefixes is two or more instructions of the chain."""
+    end = 0
+    while end <= anchor:
+        end += model.instruction_length(data, end)
+    return data[:end]
+
+
+def pack_lines(pieces, tails):
+    """Lines in which every piece is an instruction start of the line's own chain.
+
+    A lookahead piece covers bytes 31 and 32 of window 0, so a line holds one.
+    The room around it is filled by window position, taking the piece after
+    which the most pieces are left to place."""
+    lookahead = [piece for piece in pieces if piece.position >= WINDOW_BYTES]
+    pending = [[] for _ in range(WINDOW_BYTES)]
+    for piece in pieces:
+        if piece.position < WINDOW_BYTES:
+            pending[piece.start].append(piece)
+
+    def fill(line, placed, low, high):
+        # a prefix run never ends at byte 63, so that a wrong length shows in the start bits of the line
+        end = min(high, model.LINE_BYTES - 1)
+        byte = low
+        while byte < high:
+            if high == model.LINE_BYTES and tails and byte == tails[0].position:
+                piece = tails.pop(0)
+                line[byte:] = piece.data
+                placed.append((byte, piece))
+                return
+            queue = pending[byte % WINDOW_BYTES]
+            fitting = [index for index, piece in enumerate(queue)
+                       if byte + len(piece.data) <= (end if piece.anchor else high)]
+            if not fitting:
+                byte += 1
+                continue
+            index = max(fitting, key=lambda index: len(pending[(byte + len(queue[index].data)) % WINDOW_BYTES]))
+            piece = queue.pop(index)
+            line[byte:byte + len(piece.data)] = piece.data
+            placed.append((byte, piece))
+            byte += len(piece.data)
+
+    lines = []
+    while lookahead or tails or any(pending):
+        line = bytearray([FILLER] * model.LINE_BYTES)
+        placed = []
+        if lookahead:
+            piece = lookahead.pop(0)
+            line[piece.start:piece.start + len(piece.data)] = piece.data
+            placed.append((piece.start, piece))
+            fill(line, placed, 0, piece.start)
+            fill(line, placed, piece.start + len(piece.data), model.LINE_BYTES)
+        else:
+            fill(line, placed, 0, model.LINE_BYTES)
+        line = bytes(line)
+        for byte, piece in placed:
+            end = byte
+            while end < byte + len(piece.data):
+                end += model.instruction_length(line, end)
+            if end != byte + len(piece.data) and end <= model.LINE_BYTES:
+                raise SystemExit(f"sweep piece {piece.data.hex()} at byte {byte} breaks the chain")
+        lines.append(line)
+    return lines
+
+
+def sweep_lines():
+    lines = []
+    pieces = []
+    for line_count, target, pick, tail in [
+            (256, 256, escape_pick, [0xC1, 0x11, 0x22, 0x33, 0x44, 0x55]),
+            (32, 32, modrm_pick, [0x65, 0x11, 0x22, 0x33, 0x44, 0x55, 0x66, 0x77, 0x88, 0x99]),
+            (32, 32, vex_map_pick, [0xC4, 0x10, 0xC0, 0x11]),
+            (8, 8, evex_map_pick, [0x62, 0x08, 0x10, 0xC0, 0x11])]:
+        family_lines, rest = pair_lines(line_count, target, pick, tail)
+        lines.extend(family_lines)
+        pieces.extend(rest)
+    pieces += rel32_pieces() + rel8_pieces() + run_pieces(0) + run_pieces(1) + form_pieces() + vector_pieces()
+    lines.extend(pack_lines([piece for piece in pieces if piece is not None], tail_pieces()))
     return lines
 
 
