@@ -215,7 +215,7 @@ check-reset-bad: $(BUILD)/reset_x.f
 signoff-early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(BUILD)/signoff-early
 
-ci: model-test bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
+ci: model-test unit bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
   check-scan check-scan-bad check-reset check-reset-bad signoff-early
 
 # bus stations, layout targets and scan shift, on the placed layout or with LAYOUT_STAGE=routed on the final one
@@ -270,3 +270,32 @@ signoff: layout
 	$(MAKE) check-floorplan check-reset
 	$(MAKE) check-stations check-layout check-scan LAYOUT_STAGE=routed
 	signoff run $(SIGNOFF_CONFIG)
+
+# unit benches, each at both window sizes where it has them
+UNIT := $(BUILD)/unit
+DECODE_RTL := rtl/clock_gate.sv rtl/byte_class.sv rtl/displacement_offset.sv rtl/opcode_decode.sv rtl/len_byte.sv rtl/len_decode.sv
+FILL_RTL := $(DECODE_RTL) rtl/fill_in.sv rtl/start_block.sv rtl/start_chain.sv rtl/branch_extract.sv rtl/mark_pack.sv
+BANKS_RTL := rtl/clock_gate.sv rtl/mark_sram.sv rtl/line_valid.sv rtl/mark_banks.sv
+CONTROL_RTL := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/ahb_regs.sv rtl/ctrl_core.sv
+.PHONY: unit
+
+# the kit's model ORs a write into the old word; the units are simulated with a plain write
+$(UNIT)/fakeram_256x64.v: $(FAKERAM_MODEL)
+	@mkdir -p $(@D)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+unit: $(UNIT)/fakeram_256x64.v
+	@mkdir -p $(UNIT)
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(DECODE_RTL) tb/unit/len_decode_tb.sv > $(UNIT)/decode.f
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(FILL_RTL) tb/unit/fill_pipe_tb.sv > $(UNIT)/fill.f
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(UNIT)/fakeram_256x64.v $(BANKS_RTL) tb/unit/mark_banks_tb.sv > $(UNIT)/banks.f
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(CONTROL_RTL) tb/unit/ctrl_handshake_tb.sv > $(UNIT)/control.f
+	for bytes in 32 16; do \
+	  $(call simulate,$(UNIT)/decode.f,len_decode_tb,-GSCAN_BYTES=$$bytes +cases=tests/cases) > $(UNIT)/decode_$$bytes.log 2>&1 || { tail -5 $(UNIT)/decode_$$bytes.log; exit 1; }; \
+	  $(call simulate,$(UNIT)/fill.f,fill_pipe_tb,-GSCAN_BYTES=$$bytes +lines=tests/cases/fill_lines.hex +marks=tests/cases/fill_marks.hex) > $(UNIT)/fill_$$bytes.log 2>&1 || { tail -5 $(UNIT)/fill_$$bytes.log; exit 1; }; \
+	  $(call simulate,$(UNIT)/banks.f,mark_banks_tb,-GSCAN_BYTES=$$bytes) > $(UNIT)/banks_$$bytes.log 2>&1 || { tail -5 $(UNIT)/banks_$$bytes.log; exit 1; }; \
+	  echo "unit benches at $$bytes-byte windows: pass"; \
+	done
+	$(call simulate,$(UNIT)/control.f,ctrl_handshake_tb,) > $(UNIT)/control.log 2>&1 || { tail -5 $(UNIT)/control.log; exit 1; }
+	tail -1 $(UNIT)/control.log
