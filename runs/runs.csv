@@ -7,3 +7,8 @@ layout_2,place,345bb15 (47434 synthesized),,,-79.5,-206.1,-9.8,,,,,
 layout_2,cts,345bb15 (47434 synthesized),,,-69.1,-69.1,18.7,,,,,
 layout_2,global_route,345bb15 (47434 synthesized),,,-13.6,-15.2,18.9,10 over derated (0 over tracks),,,,
 layout_2,final,345bb15 (47434 synthesized),62459,8710.9,-1.2,-1.2,20.4,10 over derated (0 over tracks),0,34.1,19.6,slack electrical clocks placement grid macros routing drc (76 of 377 windows) and lvs pass; power and ir not run
+layout_3,place,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-144.2,-377.0,-8.3,,,,,
+layout_3,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-51.7,-51.7,19.9,,,,,
+layout_3,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-15.4,-24.7,19.3,25 over derated (0 over tracks),,,,
+layout_3,final,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,2.2,0.0,20.0,25 over derated (0 over tracks),0,34.2,11.5,full sign-off: 27 checks pass; mutants and record fail (see signoff_1)
+layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,SIGNOFF PASS at 13ec588 (see signoff_2)

@@ -8,38 +8,67 @@ carries the core's 49-bit redirect bus across the block, and has an
 AHB-Lite slave for control and debug reads. One instance sits in each core.
 It is built flat in ASAP7 at 1.0 GHz.
 
-![placed layout](runs/pdec_layout.png)
+![routed layout](runs/layout_small.png)
 
-The picture is the placement of commit `PLACEHOLDER` (run `trial-place`):
-macros in two rows of eight, banks 0 to 3 from west to east, the keep-out in
-the central channel at two thirds of the width.
+The routed layout of layout_3 (RTL of commit 345bb15, outline frozen at
+commit 4c96b87): two rows of eight macros with banks 0 to 3 from west to
+east, the fill pipeline in the west region, fetch align in the east region,
+and the keep-out in the central channel at two thirds of the width.
 
 ## Targets and results
 
+Figures from the second full sign-off run (`signoff_2` in `runs/`) on
+layout_3 at commit 13ec588, unless the run column says otherwise.
+
 | Item | Target | Result | Run |
 |---|---|---|---|
-| Fetch request to marks | 6 cycles at most | 6 | bench, all runs |
-| Last fill beat to marks readable | 10 cycles at most | 8 | bench, all runs |
-| Redirect feedthrough | 3 cycles at most | 3 | bench, all runs |
+| Fetch request to marks | 6 cycles at most | 6 | bench, every run |
+| Last fill beat to marks readable | 10 cycles at most | 8 | bench, every run |
+| Redirect feedthrough | 3 cycles at most | 3 | bench, every run |
 | Fetch windows per cycle | 1.0 at least | 1.00 | bench `workload` |
 | Scan cycles per 32-byte window | 1.0 at most | 1.00 (2 cycles a line) | bench `workload` |
-| Cells | about 50,000 | 47,434 after synthesis | `synth` |
-| SLVT share | 28% at most | open | |
-| Starting utilization | 52% | 52.0% | `floorplan` |
-| Setup at SS, 1.0 GHz | met | open | |
-| Hold at FF | met | open | |
-| Static IR drop | 3% per rail | open | |
-| Bus stations against the plan | within 10 um | open | |
+| Cells | about 50,000 | 47,434 after synthesis, 62,120 routed | `runs/synthesis.rst`, layout_3 |
+| Setup, SS, both modes | met | +34.2 ps func, +612.7 ps shift | sign-off `slack` |
+| Hold, FF, both modes | met | +11.5 ps | sign-off `slack` |
+| Port registers against the mean clock arrival | 30 ps | 18.8 ps | sign-off `clocks` |
+| SLVT share | 28% at most | 3.6% | `make check-layout`, layout_3 |
+| Starting utilization | 52% | 52.0% | `make check-floorplan` |
+| Static IR drop, 1.5 mW per macro | 3% per rail | 2.08% (estimate: typical-only macro view) | sign-off `ir` |
+| Bus stations against the plan | within 10 um | worst 3.8 um | `make check-stations`, layout_3 |
+| Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | `make check-layout`, layout_3 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 90.0% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off `coverage` |
 
 ## Status
 
-Closed: the specification, the reference model and its cross-check against
-an independent disassembler, the full RTL at the planned size
-(`SCAN_BYTES` = 32), the top-level testbench, the constraints for `func`
-and `shift`, and the flow through global placement with its checks.
+Signed off: the second full run of `signoff run signoff/pdec.toml` gave
+SIGNOFF PASS (28 checks passed, none open) at commit 13ec588, and the
+project's own checks pass on the same layout. Nothing stands in
+`signoff/pending` or `tb/pending`. The sign-off excerpts are in
+`runs/signoff_2.rst`, and the table of runs in `runs/runs.csv`.
 
-Open: see `signoff/pending` and `tb/pending` for every item that the
-sign-off command does not pass yet.
+RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
+47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
+280.044 x 126.36 um from the 52% starting utilization. Any later RTL change
+needs a reason from a report, a review or a failing test.
+
+Known weaknesses, listed so that they are not lost:
+
+- Placed timing before repair misses the 5% aim: global placement reads
+  -144 ps on the reset input to `fill_ready`, an in-to-out path that forces
+  the port low across 234 um with 170 ps of budget, and -67 ps on the
+  parity tree from the bank read select. Both close in the repair after
+  the clock tree (-15 ps at global route, +2 ps routed in the flow's own
+  extraction, and the sign-off figure above).
+- The bench runs in functional mode only. The test-mode arm of the core
+  reset, the enable synchronizer's reset and the fabric tag toggle leave
+  mutants that the ports do not show.
+- Opcode values at window bytes 32 to 45 (the lookahead) are reached by
+  one prefix run per line, so the case lines do not put every opcode value
+  at every lookahead position.
+- DRC ran on 76 of the die's 377 windows, as the sign-off deck draws them.
+- The fakeram view is typical only, so every figure on a path through a
+  macro is an estimate.
 
 ## Tests
 
@@ -47,16 +76,19 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's test, `signoff run signoff/pdec.toml --only
-lock,design,bench,mutants`, the flow from synthesis through global
-placement with its own checks (constraints that match nothing, unconstrained
-endpoints, illegal macros, unconnected supplies), the equivalence proof of
-the placed netlist against the RTL, the floorplan and four-state reset
-checks with the inputs on which they must fail, and `signoff run --early` on
-the placed DEF.
+It runs the model's test against an independent disassembler, the unit
+benches, `signoff run signoff/pdec.toml --only
+lock,design,bench,mutants,coverage`, the flow from synthesis through global
+placement with its own checks (constraints that match nothing,
+unconstrained endpoints, illegal macros, unconnected supplies), the
+equivalence proof of the placed netlist against the RTL, the floorplan,
+station, layout, scan shift and four-state reset checks with the inputs on
+which each must fail, and `signoff run --early` on the placed DEF.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-whole sign-off.
+`make signoff` rebuilds the block from a clean checkout to GDS and the
+hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC under
+`build/pdec/views/`), runs the own checks on the routed layout and then
+the whole sign-off.
 
 ## Tools
 
@@ -64,7 +96,8 @@ The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence
 use the tools listed in `tools/README.rst`, with OpenROAD, KLayout and
 Python 3 for the rest. The ASAP7 kit is read where it is installed
-(`$FLOW_HOME/platforms/asap7`).
+(`$FLOW_HOME/platforms/asap7`). The model's test imports `capstone` from
+PyPI, which `.ci/run` installs.
 
 ## Layout of the repository
 
@@ -79,5 +112,5 @@ Python 3 for the rest. The ASAP7 kit is read where it is installed
 | `flow/` | layout scripts in OpenROAD commands |
 | `scripts/` | the project's own layout checks |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | table of runs, run records, layout picture |
+| `signoff/` | sign-off configuration and locked limits |
+| `runs/` | table of runs, run records, layout pictures |
