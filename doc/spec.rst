@@ -168,9 +168,10 @@ Both resets are synchronous to their own clocks and are asserted and
 released on an edge of that clock. The core registers ``rst_n`` once near
 the pin (``rst_q``) and distributes it. In test mode the pin drives the
 reset directly, so that the reset is controllable during test. The ready
-and valid outputs are forced low straight from ``rst_n``, and the ready
-outputs also from ``rst_q``, so no port takes a transfer while the logic
-behind it is in reset. The redirect input register is reset from the pin,
+and valid outputs are forced low straight from ``rst_n``, and
+``fill_ready``, ``fetch_ready``, ``mark_valid`` and ``fill_done`` also
+from ``rst_q``, so no port takes a transfer while the logic behind it is
+in reset, and no result of work that the reset cancels reaches a port. The redirect input register is reset from the pin,
 so that a redirect in the first cycle after the reset is not lost. The
 fabric domain is small and runs at 2.5 ns, so all of it is reset straight
 from ``hresetn``, which lets the first address phase after the reset be
@@ -202,7 +203,12 @@ The handshake carries invalidate-all, the parity-error clear and debug
 reads. Each request carries a tag bit that toggles per request and comes
 back with the word, and the fabric takes only a word whose tag matches.
 After a fabric reset no request is raised for 16 ``hclk`` cycles, and not
-before the synchronized acknowledge is low. The longest core-side request
+before the synchronized acknowledge is low. Three more rules keep a late
+acknowledge from completing the wrong request: the core never
+acknowledges a request that has already fallen, the fabric waits six
+``hclk`` cycles after every withdrawal before the next request, and a
+returned tag that does not match makes the fabric withdraw the request and
+raise it again. The longest core-side request
 is about ten core cycles (two for the synchronizer, four of slot notice,
 then access, read register, word register and acknowledge), which is
 four ``hclk`` cycles, and the acknowledge needs two more to cross back, so
