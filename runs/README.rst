@@ -1,0 +1,24 @@
+Runs
+====
+
+``runs.csv`` is the table of layout runs: the stage reached, setup WNS and
+TNS at SS and hold WNS at FF by the flow's own extraction, global-route
+overflow, router markers, cell area, and the sign-off setup and hold
+slack where sign-off was run. Each run that decided something has a record:
+
+=================== ========================================================
+Record              Content
+=================== ========================================================
+``synthesis.rst``   first synthesis, the window size at 32 and 16 bytes,
+                    the frozen outline
+``layout_1.rst``    first routed layout, a port that lost its buffer
+``layout_2.rst``    port buffers mended, sign-off timing and layout groups
+``signoff_1.rst``   first full sign-off run (two items failed)
+``signoff_2.rst``   second full sign-off run, SIGNOFF PASS
+=================== ========================================================
+
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
+second full run, against which later runs are compared. The pictures are
+generated: ``layout.png`` and ``layout_small.png`` by ``make
+layout-images`` from the routed DEF, and ``place_west_density.png`` by
+``make images`` from the placed DEF (the density map of the west region).
