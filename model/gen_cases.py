@@ -161,7 +161,7 @@ def make_lines(seed):
     lines = fixed_lines()
     for make, count in CATEGORIES:
         lines.extend(make(rng) for _ in range(count))
-    return lines + sweep_lines()
+    return lines + sweep_lines() + short_run_lines()
 
 
 # position sweep
@@ -488,6 +488,23 @@ def pack_lines(pieces, tails):
         lines.append(line)
     return lines
 
+
+
+def short_run_lines():
+    """Runs of one to four prefixes before MOV eAX, imm at every start byte of both windows.
+
+    The last prefix is 66, so the immediate is two bytes, and a miscounted run
+    moves every later start of the line."""
+    lines = []
+    for pair in ((1, 3), (2, 4), (3, 1), (4, 2)):
+        for start in range(WINDOW_BYTES):
+            line = bytearray([FILLER] * model.LINE_BYTES)
+            for window, count in enumerate(pair):
+                byte = window * WINDOW_BYTES + start
+                piece = bytes([0x3E] * (count - 1) + [0x66, 0xB8, 0x34, 0x12])
+                line[byte:byte + len(piece)] = piece[:model.LINE_BYTES - byte]
+            lines.append(bytes(line))
+    return lines
 
 def sweep_lines():
     lines = []

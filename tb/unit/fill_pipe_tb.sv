@@ -1,7 +1,7 @@
 module fill_pipe_tb;
 
   parameter int SCAN_BYTES = 32;
-  parameter int LINES = 1015;
+  parameter int LINES = 1143;
   parameter int ROUNDS = 3;
 
   localparam int FEED_BITS = 8 * (SCAN_BYTES + 14);

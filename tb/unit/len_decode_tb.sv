@@ -1,7 +1,7 @@
 module len_decode_tb;
 
   parameter int SCAN_BYTES = 32;
-  parameter int LINES = 1015;
+  parameter int LINES = 1143;
 
   localparam int WINDOWS = LINES * 64 / SCAN_BYTES;
   localparam int VECTOR_BITS = 23 * SCAN_BYTES;
