@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added cases
 S1 to S6. Each row gives the failing case, its severity, the fix, and the
-test or run that covers it. The results are those of the second full sign-off run
+test or run that covers it. The results are those of the third full sign-off run
 in the run records, and of the own checks run with it
 (floorplan check and density map for R9).
 

@@ -15,6 +15,8 @@ Record              Content
 ``layout_2.rst``    port buffers mended, sign-off timing and layout groups
 ``signoff_1.rst``   first full sign-off run (two items failed)
 ``signoff_2.rst``   second full sign-off run, SIGNOFF PASS
+``signoff_3.rst``   third full sign-off run after the last case lines,
+                    SIGNOFF PASS with the record compared
 =================== ========================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the

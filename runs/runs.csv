@@ -12,3 +12,4 @@ layout_3,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-51.7,-51.
 layout_3,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-15.4,-24.7,19.3,25 over derated (0 over tracks),,,,
 layout_3,final,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,2.2,0.0,20.0,25 over derated (0 over tracks),0,34.2,11.5,full sign-off: 27 checks pass; mutants and record fail (see signoff_1)
 layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,SIGNOFF PASS at 13ec588 (see signoff_2)
+layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,SIGNOFF PASS at c044c93 with the record compared (see signoff_3)

@@ -17,8 +17,8 @@ and the keep-out in the central channel at two thirds of the width.
 
 ## Targets and results
 
-Figures from the second full sign-off run (`signoff_2` in `runs/`) on
-layout_3 at commit 13ec588, unless the run column says otherwise.
+Figures from the third full sign-off run (`signoff_3` in `runs/`) on
+layout_3 at commit c044c93, unless the run column says otherwise.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -36,16 +36,17 @@ layout_3 at commit 13ec588, unless the run column says otherwise.
 | Static IR drop, 1.5 mW per macro | 3% per rail | 2.08% (estimate: typical-only macro view) | sign-off `ir` |
 | Bus stations against the plan | within 10 um | worst 3.8 um | `make check-stations`, layout_3 |
 | Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | `make check-layout`, layout_3 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, control 90.0% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 90.0% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off `coverage` |
 
 ## Status
 
-Signed off: the second full run of `signoff run signoff/pdec.toml` gave
-SIGNOFF PASS (28 checks passed, none open) at commit 13ec588, and the
-project's own checks pass on the same layout. Nothing stands in
-`signoff/pending` or `tb/pending`. The sign-off excerpts are in
-`runs/signoff_2.rst`, and the table of runs in `runs/runs.csv`.
+Signed off: the third full run of `signoff run signoff/pdec.toml` gave
+SIGNOFF PASS (29 checks passed, none open, the record compared) at commit
+c044c93, and the project's own checks pass on the same layout. Nothing
+stands in `signoff/pending` or `tb/pending`. The sign-off excerpts are in
+`runs/signoff_3.rst` and `runs/signoff_2.rst`, and the table of runs in
+`runs/runs.csv`. Later commits change documents and run records only.
 
 RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
 47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
@@ -61,8 +62,10 @@ Known weaknesses, listed so that they are not lost:
   the clock tree (-15 ps at global route, +2 ps routed in the flow's own
   extraction, and the sign-off figure above).
 - The bench runs in functional mode only. The test-mode arm of the core
-  reset, the enable synchronizer's reset and the fabric tag toggle leave
-  mutants that the ports do not show.
+  reset, the enable synchronizer's reset (a core reset also clears every
+  line valid bit, so the ports never show it) and the fabric tag toggle
+  (redundant behind the waits after a fabric reset and after every
+  withdrawal) are the mutants that survive.
 - Opcode values at window bytes 32 to 45 (the lookahead) are reached by
   one prefix run per line, so the case lines do not put every opcode value
   at every lookahead position.
