@@ -292,9 +292,9 @@ unit: $(UNIT)/fakeram_256x64.v
 	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(UNIT)/fakeram_256x64.v $(BANKS_RTL) tb/unit/mark_banks_tb.sv > $(UNIT)/banks.f
 	printf '%s\n' tb/models/ICGx1_ASAP7_75t_L.v $(CONTROL_RTL) tb/unit/ctrl_handshake_tb.sv > $(UNIT)/control.f
 	for bytes in 32 16; do \
-	  $(call simulate,$(UNIT)/decode.f,len_decode_tb,-GSCAN_BYTES=$$bytes +cases=tests/cases) > $(UNIT)/decode_$$bytes.log 2>&1 || { tail -5 $(UNIT)/decode_$$bytes.log; exit 1; }; \
-	  $(call simulate,$(UNIT)/fill.f,fill_pipe_tb,-GSCAN_BYTES=$$bytes +lines=tests/cases/fill_lines.hex +marks=tests/cases/fill_marks.hex) > $(UNIT)/fill_$$bytes.log 2>&1 || { tail -5 $(UNIT)/fill_$$bytes.log; exit 1; }; \
-	  $(call simulate,$(UNIT)/banks.f,mark_banks_tb,-GSCAN_BYTES=$$bytes) > $(UNIT)/banks_$$bytes.log 2>&1 || { tail -5 $(UNIT)/banks_$$bytes.log; exit 1; }; \
+	  $(call simulate_sized,$(UNIT)/decode.f,len_decode_tb,$$bytes,+cases=tests/cases) > $(UNIT)/decode_$$bytes.log 2>&1 || { tail -5 $(UNIT)/decode_$$bytes.log; exit 1; }; \
+	  $(call simulate_sized,$(UNIT)/fill.f,fill_pipe_tb,$$bytes,+lines=tests/cases/fill_lines.hex +marks=tests/cases/fill_marks.hex) > $(UNIT)/fill_$$bytes.log 2>&1 || { tail -5 $(UNIT)/fill_$$bytes.log; exit 1; }; \
+	  $(call simulate_sized,$(UNIT)/banks.f,mark_banks_tb,$$bytes,) > $(UNIT)/banks_$$bytes.log 2>&1 || { tail -5 $(UNIT)/banks_$$bytes.log; exit 1; }; \
 	  echo "unit benches at $$bytes-byte windows: pass"; \
 	done
 	$(call simulate,$(UNIT)/control.f,ctrl_handshake_tb,) > $(UNIT)/control.log 2>&1 || { tail -5 $(UNIT)/control.log; exit 1; }
