@@ -46,7 +46,8 @@ SIGNOFF PASS (29 checks passed, none open, the record compared) at commit
 c044c93, and the project's own checks pass on the same layout. Nothing
 stands in `signoff/pending` or `tb/pending`. The sign-off excerpts are in
 `runs/signoff_3.rst` and `runs/signoff_2.rst`, and the table of runs in
-`runs/runs.csv`. Later commits change documents and run records only.
+`runs/runs.csv`. Later commits change documents, run records and the
+make commands of the unit benches only.
 
 RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
 47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
