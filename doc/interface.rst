@@ -34,7 +34,11 @@ Port          Dir   Description
 ============= ===== ======================================================
 ``clk``       in    Core clock, 1.0 GHz.
 ``rst_n``     in    Core reset, active low, synchronous to ``clk``.
-``test_mode`` in    Test mode. 0 in functional operation.
+``test_mode`` in    Test mode. 0 in functional operation. At 1 with
+                    ``scan_en`` at 0 the block works as in functional
+                    operation, except that the core logic is in reset
+                    exactly at the edges at which ``rst_n`` is sampled low
+                    (the pin drives the reset without the register).
 ``scan_en``   in    Scan shift enable. 0 in functional operation.
 ``scan_in``   in    Scan chain inputs, 8 bits.
 ``scan_out``  out   Scan chain outputs, 8 bits. Held low by the RTL until
