@@ -348,7 +348,7 @@ def main():
         report.check(sum(chain["length"] for chain in chains) == len(flops),
                      f"chains hold every scan flop ({sum(chain['length'] for chain in chains)} of {len(flops)})")
         report.check(not [c for c in chains if "stage1" in c["last"]], "no chain ends on a synchronizer's first stage")
-        # a chain may pass buffers between its port and its first or last flop
+        # a chain may pass buffers, or inverters in pairs, between its port and its first or last flop
         drivers = {}
         loads = defaultdict(list)
         for net, terminals in design["nets"].items():
@@ -367,22 +367,22 @@ def main():
                 if inst == "PIN":
                     net_of[("PIN", pin)] = net
 
-        def reaches_shift_in(net, depth=0):
-            found = [inst for inst, pin, master in loads.get(net, []) if pin == "SI"]
+        def reaches_shift_in(net, depth=0, inverted=False):
+            found = [inst for inst, pin, master in loads.get(net, []) if pin == "SI" and not inverted]
             for inst, pin, master in loads.get(net, []):
-                if master.startswith(("BUF", "HB")) and pin == "A" and depth < 20:
-                    found += reaches_shift_in(net_of.get((inst, "Y")), depth + 1)
+                if pin == "A" and depth < 20 and master.startswith(("BUF", "HB", "INV")):
+                    found += reaches_shift_in(net_of.get((inst, "Y")), depth + 1, inverted ^ master.startswith("INV"))
             return found
 
-        def driven_by_flop(net, depth=0):
+        def driven_by_flop(net, depth=0, inverted=False):
             driver = drivers.get(net)
             if not driver or depth > 20:
                 return None
             inst, pin, master = driver
             if pin == "QN" and master.startswith("SDF"):
-                return inst
-            if master.startswith(("BUF", "HB")):
-                return driven_by_flop(net_of.get((inst, "A")), depth + 1)
+                return None if inverted else inst
+            if master.startswith(("BUF", "HB", "INV")):
+                return driven_by_flop(net_of.get((inst, "A")), depth + 1, inverted ^ master.startswith("INV"))
             return None
 
         for chain in chains:
