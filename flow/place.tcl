@@ -22,8 +22,22 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 
-# legal sites, then supplies of the cells added since the floorplan
+# legal sites
 detailed_placement
+
+# slack with electrical repair only, before any timing repair
+estimate_parasitics -placement
+set before_repair [list [sta::worst_slack -max] [sta::total_negative_slack -max]]
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/place_setup_before_repair.rpt
+
+# setup repair before the tree, as a placement optimization: the in-to-out path from
+# rst_n at the north edge's centre to fill_ready at the west edge's middle is a long
+# wire that the plan's pin positions set, and it wants sized repeaters, not the slew
+# buffers of the electrical repair
+repair_timing -setup
+detailed_placement
+
+# supplies of the cells added since the floorplan
 global_connect
 check_placement -verbose
 
@@ -51,6 +65,8 @@ estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/place_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/place_hold.rpt
 set figures [open $reports/place_figures.txt w]
+puts $figures "before_repair_setup_wns_ps [lindex $before_repair 0]"
+puts $figures "before_repair_setup_tns_ps [lindex $before_repair 1]"
 puts $figures "setup_wns_ps [sta::worst_slack -max]"
 puts $figures "setup_tns_ps [sta::total_negative_slack -max]"
 puts $figures "hold_wns_ps [sta::worst_slack -min]"
