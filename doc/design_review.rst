@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added cases
 S1 to S6. Each row gives the failing case, its severity, the fix, and the
-test or run that covers it. The results are those of the third full sign-off run
+test or run that covers it. The results are those of the fourth full sign-off run
 in the run records, and of the own checks run with it
 (floorplan check and density map for R9).
 
@@ -29,7 +29,7 @@ R6           Sticky parity error and parity inject         wrong function,      
              cross with no synchronizer.                   fails crossings           The clear is carried on the handshake.         sign-off crossings
 R7           Ports take transfers during the two edges     wrong function            Ready and valid outputs forced low straight    bench ``core_reset``,    pass, both
              of the reset register.                                                  from the reset pins.                           ``fabric_reset``
-R8           Macro clock energy left out of the IR basis.  may miss 3% IR            Each macro's clock gated by its access         sign-off power and ir    pass: 2.08% IR
+R8           Macro clock energy left out of the IR basis.  may miss 3% IR            Each macro's clock gated by its access         sign-off power and ir    pass: 2.09% IR
                                                                                      enable. Grid sized for 1.5 mW per macro plus
                                                                                      the clock energy.
 R9           A keep-out gap between banks 2 and 3          weakens routability       Banks abut. The keep-out sits in the central   floorplan check,         pass

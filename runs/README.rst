@@ -17,6 +17,9 @@ Record              Content
 ``signoff_2.rst``   second full sign-off run, SIGNOFF PASS
 ``signoff_3.rst``   third full sign-off run after the last case lines,
                     SIGNOFF PASS with the record compared
+``layout_4.rst``    setup repair at placement, before the tree
+``signoff_4.rst``   fourth full sign-off run on layout_4, SIGNOFF PASS
+                    with the record compared
 =================== ========================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the

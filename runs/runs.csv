@@ -13,3 +13,8 @@ layout_3,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-
 layout_3,final,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,2.2,0.0,20.0,25 over derated (0 over tracks),0,34.2,11.5,full sign-off: 27 checks pass; mutants and record fail (see signoff_1)
 layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,SIGNOFF PASS at 13ec588 (see signoff_2)
 layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,SIGNOFF PASS at c044c93 with the record compared (see signoff_3)
+layout_4,place,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-5.3,-5.3,-8.3,,,,,before that repair -144.2 / -377.0 (see layout_4)
+layout_4,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-57.2,-57.2,20.0,,,,,
+layout_4,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-23.9,-29.9,16.0,11 over derated (0 over tracks),,,,
+layout_4,final,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,-3.8,-3.8,20.1,11 over derated (0 over tracks),0,30.9,13.7,
+layout_4,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,,,,,0,30.9,13.7,SIGNOFF PASS at 704837b with the record compared (see signoff_4)

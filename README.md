@@ -10,15 +10,16 @@ It is built flat in ASAP7 at 1.0 GHz.
 
 ![routed layout](runs/layout_small.png)
 
-The routed layout of layout_3 (RTL of commit 345bb15, outline frozen at
-commit 4c96b87): two rows of eight macros with banks 0 to 3 from west to
-east, the fill pipeline in the west region, fetch align in the east region,
-and the keep-out in the central channel at two thirds of the width.
+The routed layout of layout_4 (RTL of commit 345bb15, outline frozen at
+commit 4c96b87, flow of commit 704837b): two rows of eight macros with
+banks 0 to 3 from west to east, the fill pipeline in the west region, fetch
+align in the east region, and the keep-out in the central channel at two
+thirds of the width.
 
 ## Targets and results
 
-Figures from the third full sign-off run (`signoff_3` in `runs/`) on
-layout_3 at commit c044c93, unless the run column says otherwise.
+Figures from the fourth full sign-off run (`signoff_4` in `runs/`) on
+layout_4 at commit 704837b, unless the run column says otherwise.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -27,27 +28,29 @@ layout_3 at commit c044c93, unless the run column says otherwise.
 | Redirect feedthrough | 3 cycles at most | 3 | bench, every run |
 | Fetch windows per cycle | 1.0 at least | 1.00 | bench `workload` |
 | Scan cycles per 32-byte window | 1.0 at most | 1.00 (2 cycles a line) | bench `workload` |
-| Cells | about 50,000 | 47,434 after synthesis, 62,120 routed | `runs/synthesis.rst`, layout_3 |
-| Setup, SS, both modes | met | +34.2 ps func, +612.7 ps shift | sign-off `slack` |
-| Hold, FF, both modes | met | +11.5 ps | sign-off `slack` |
-| Port registers against the mean clock arrival | 30 ps | 18.8 ps | sign-off `clocks` |
-| SLVT share | 28% at most | 3.6% | `make check-layout`, layout_3 |
+| Cells | about 50,000 | 47,434 after synthesis, 61,715 routed | `runs/synthesis.rst`, layout_4 |
+| Placed setup WNS, SS | within about 5% of the period | -5.3 ps (-144.2 ps before the placement's setup repair) | layout_4, `runs/layout_4.rst` |
+| Setup, SS, both modes | met | +30.9 ps func, +610.8 ps shift | sign-off `slack` |
+| Hold, FF, both modes | met | +13.7 ps | sign-off `slack` |
+| Port registers against the mean clock arrival | 30 ps | 8.6 ps | sign-off `clocks` |
+| SLVT share | 28% at most | 14.9% | `make check-layout`, layout_4 |
 | Starting utilization | 52% | 52.0% | `make check-floorplan` |
-| Static IR drop, 1.5 mW per macro | 3% per rail | 2.08% (estimate: typical-only macro view) | sign-off `ir` |
-| Bus stations against the plan | within 10 um | worst 3.8 um | `make check-stations`, layout_3 |
-| Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | `make check-layout`, layout_3 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 90.0% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 98.8% of branches | sign-off `coverage` |
+| Static IR drop, 1.5 mW per macro | 3% per rail | 2.09% (estimate: typical-only macro view) | sign-off `ir` |
+| Bus stations against the plan | within 10 um | worst 3.8 um | `make check-stations`, layout_4 |
+| Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | `make check-layout`, layout_4 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 95.0% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | sign-off `coverage` |
 
 ## Status
 
-Signed off: the third full run of `signoff run signoff/pdec.toml` gave
+Signed off: the fourth full run of `signoff run signoff/pdec.toml` gave
 SIGNOFF PASS (29 checks passed, none open, the record compared) at commit
-c044c93, and the project's own checks pass on the same layout. Nothing
-stands in `signoff/pending` or `tb/pending`. The sign-off excerpts are in
-`runs/signoff_3.rst` and `runs/signoff_2.rst`, and the table of runs in
+704837b, rebuilt from an empty build folder by `make signoff`, and the
+project's own checks pass on the same layout. Nothing stands in
+`signoff/pending` or `tb/pending`. The sign-off excerpts are in
+`runs/signoff_4.rst` and `runs/signoff_2.rst`, and the table of runs in
 `runs/runs.csv`. Later commits change documents, run records and the
-make commands of the unit benches only.
+pictures only.
 
 RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
 47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
@@ -56,17 +59,21 @@ needs a reason from a report, a review or a failing test.
 
 Known weaknesses, listed so that they are not lost:
 
-- Placed timing before repair misses the 5% aim: global placement reads
-  -144 ps on the reset input to `fill_ready`, an in-to-out path that forces
-  the port low across 234 um with 170 ps of budget, and -67 ps on the
-  parity tree from the bank read select. Both close in the repair after
-  the clock tree (-15 ps at global route, +2 ps routed in the flow's own
-  extraction, and the sign-off figure above).
-- The bench runs in functional mode only. The test-mode arm of the core
-  reset, the enable synchronizer's reset (a core reset also clears every
-  line valid bit, so the ports never show it) and the fabric tag toggle
-  (redundant behind the waits after a fabric reset and after every
-  withdrawal) are the mutants that survive.
+- Placed timing meets the 5% aim only through the placement's own setup
+  repair: before it, the placement reads -144 ps on the reset input to
+  `fill_ready`, an in-to-out path that forces the port low across about
+  200 um with 170 ps of budget (set by the plan's pin positions), and
+  -67 ps on the parity tree from the bank read select. That repair moves
+  11,445 cells to another Vt, so the SLVT share is 14.9% where it was 3.6%.
+  The flow's own extraction still reads -3.8 ps on the reset path after
+  routing; sign-off reads +31.5 ps on it.
+- The bench runs test mode only as a stretch of traffic with `scan_en` at
+  0 and `rst_n` high; a core reset in test mode and the shift itself are
+  left to the scan shift simulation on the netlist. Two mutants survive:
+  the enable synchronizer's first-stage reset (a core reset also clears
+  every line valid bit and cancels every fill in flight, so the ports never
+  show it) and the fabric tag toggle (redundant behind the waits after a
+  fabric reset and after every withdrawal).
 - Opcode values at window bytes 32 to 45 (the lookahead) are reached by
   one prefix run per line, so the case lines do not put every opcode value
   at every lookahead position.
