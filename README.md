@@ -68,8 +68,9 @@ Known weaknesses, listed so that they are not lost:
   The flow's own extraction still reads -3.8 ps on the reset path after
   routing; sign-off reads +31.5 ps on it.
 - The bench runs test mode only as a stretch of traffic with `scan_en` at
-  0 and `rst_n` high; a core reset in test mode and the shift itself are
-  left to the scan shift simulation on the netlist. Two mutants survive:
+  0 and `rst_n` high. No bench asserts the core reset in test mode, and
+  the shift itself is simulated only on the stitched netlist (`make
+  check-scan`). Two mutants survive:
   the enable synchronizer's first-stage reset (a core reset also clears
   every line valid bit and cancels every fill in flight, so the ports never
   show it) and the fabric tag toggle (redundant behind the waits after a
