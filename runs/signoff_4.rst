@@ -53,3 +53,23 @@ fabric tag toggle, which the ports do not show (see the README). Not judged,
 as before: DRC outside the 76 windows the deck drew, markers of the 14 rules
 that stock blocks also break, glitch power, and every path through a macro
 beyond its typical view.
+
+After the run
+-------------
+
+Three more draws of the DRC windows (``signoff run signoff/pdec.toml
+--only drc --seed N``, N = 2, 3 and 4, 28 minutes each at ``-j 4``) judged
+the same GDS and passed with 0 violations each; stock-rule markers were
+58,095, 58,439 and 58,052. Told apart by the size of each clipped window's
+GDS (76 different sizes within every draw), the four draws checked 178
+different windows of the die's 377; the other 199 were not checked.
+
+Commit 95a2895 added a core reset in test mode to the bench's
+``core_reset`` run (lines invalid after it, a fill offered during it taken
+at the first edge after it). It was seen to fail on a copy of the RTL whose
+test-mode reset arm never resets (``mark_chunk_valid`` 3 where 0 was
+expected), and ``signoff run signoff/pdec.toml --only
+lock,design,bench,mutants,coverage`` at that commit passed: bench 16 of 16,
+mutants 96.7% (control 95.0%), coverage 100% of lines and 99.2% of
+branches, with the same two survivors. The layout does not depend on the
+bench, so the layout figures above stand.

@@ -49,8 +49,8 @@ SIGNOFF PASS (29 checks passed, none open, the record compared) at commit
 project's own checks pass on the same layout. Nothing stands in
 `signoff/pending` or `tb/pending`. The sign-off excerpts are in
 `runs/signoff_4.rst` and `runs/signoff_2.rst`, and the table of runs in
-`runs/runs.csv`. Later commits change documents, run records and the
-pictures only.
+`runs/runs.csv`. Later commits change documents, run records, the
+pictures and the bench's test-mode reset only.
 
 RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
 47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
@@ -67,10 +67,11 @@ Known weaknesses, listed so that they are not lost:
   11,445 cells to another Vt, so the SLVT share is 14.9% where it was 3.6%.
   The flow's own extraction still reads -3.8 ps on the reset path after
   routing; sign-off reads +31.5 ps on it.
-- The bench runs test mode only as a stretch of traffic with `scan_en` at
-  0 and `rst_n` high. No bench asserts the core reset in test mode, and
-  the shift itself is simulated only on the stitched netlist (`make
-  check-scan`). Two mutants survive:
+- The bench runs test mode only with `scan_en` at 0: a stretch of
+  traffic, then one core reset with no transfer in flight (commit
+  95a2895, after the fourth sign-off run; its bench, mutant and coverage
+  figures are in `runs/signoff_4.rst`). The shift itself is simulated only
+  on the stitched netlist (`make check-scan`). Two mutants survive:
   the enable synchronizer's first-stage reset (a core reset also clears
   every line valid bit and cancels every fill in flight, so the ports never
   show it) and the fabric tag toggle (redundant behind the waits after a
@@ -78,7 +79,9 @@ Known weaknesses, listed so that they are not lost:
 - Opcode values at window bytes 32 to 45 (the lookahead) are reached by
   one prefix run per line, so the case lines do not put every opcode value
   at every lookahead position.
-- DRC ran on 76 of the die's 377 windows, as the sign-off deck draws them.
+- DRC ran on 76 of the die's 377 windows in the sign-off run, as the deck
+  draws them; three more draws checked 178 different windows in all, and
+  the other 199 were not checked (`runs/signoff_4.rst`).
 - The fakeram view is typical only, so every figure on a path through a
   macro is an estimate.
 
