@@ -72,9 +72,10 @@ Known weaknesses, listed so that they are not lost:
   95a2895, after the fourth sign-off run; its bench, mutant and coverage
   figures are in `runs/signoff_4.rst`). The shift itself is simulated only
   on the stitched netlist (`make check-scan`). Two mutants survive:
-  the enable synchronizer's first-stage reset (a core reset also clears
-  every line valid bit and cancels every fill in flight, so the ports never
-  show it) and the fabric tag toggle (redundant behind the waits after a
+  the enable synchronizer's first-stage reset (it changes the core's
+  enable for one cycle after a core reset while `CTRL.enable` is 0; every
+  line is invalid then, and a fill taken in that cycle is cancelled when
+  the enable falls, so the ports never show it) and the fabric tag toggle (redundant behind the waits after a
   fabric reset and after every withdrawal).
 - Opcode values at window bytes 32 to 45 (the lookahead) are reached by
   one prefix run per line, so the case lines do not put every opcode value
