@@ -18,3 +18,4 @@ layout_4,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair
 layout_4,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-23.9,-29.9,16.0,11 over derated (0 over tracks),,,,
 layout_4,final,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,-3.8,-3.8,20.1,11 over derated (0 over tracks),0,30.9,13.7,
 layout_4,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,,,,,0,30.9,13.7,SIGNOFF PASS at 704837b with the record compared (see signoff_4)
+layout_4,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,,,,,0,30.9,13.7,SIGNOFF PASS at 8745586 with the record compared (see signoff_4)

@@ -73,3 +73,10 @@ lock,design,bench,mutants,coverage`` at that commit passed: bench 16 of 16,
 mutants 96.7% (control 95.0%), coverage 100% of lines and 99.2% of
 branches, with the same two survivors. The layout does not depend on the
 bench, so the layout figures above stand.
+
+The whole ``make signoff`` was then made again at commit 8745586, with
+every layout stage from placement on rebuilt: SIGNOFF PASS, 29 checks, the
+record compared, with the figures of the table above to the last digit
+(the layout repeats exactly at 8 threads), mutants 96.7% (control 95.0%)
+and coverage 100% and 99.2% as after commit 95a2895. Build, own checks and
+sign-off took 34 minutes.

@@ -46,11 +46,11 @@ layout_4 at commit 704837b, unless the run column says otherwise.
 Signed off: the fourth full run of `signoff run signoff/pdec.toml` gave
 SIGNOFF PASS (29 checks passed, none open, the record compared) at commit
 704837b, rebuilt from an empty build folder by `make signoff`, and the
-project's own checks pass on the same layout. Nothing stands in
+project's own checks pass on the same layout. `make signoff` at commit
+8745586 gave SIGNOFF PASS again with the same layout figures. Nothing stands in
 `signoff/pending` or `tb/pending`. The sign-off excerpts are in
 `runs/signoff_4.rst` and `runs/signoff_2.rst`, and the table of runs in
-`runs/runs.csv`. Later commits change documents, run records, the
-pictures and the bench's test-mode reset only.
+`runs/runs.csv`. Later commits change documents and run records only.
 
 RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
 47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
