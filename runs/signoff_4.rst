@@ -80,3 +80,9 @@ record compared, with the figures of the table above to the last digit
 (the layout repeats exactly at 8 threads), mutants 96.7% (control 95.0%)
 and coverage 100% and 99.2% as after commit 95a2895. Build, own checks and
 sign-off took 34 minutes.
+
+Commit 08f41a1 folded the two reset-with-fill checks of the ``core_reset``
+run into one task with the same stimuli in the same order. The bench
+passed, the copy whose test-mode arm never resets failed at the same
+instant (930.95 ns), and ``--only lock,design,bench,mutants,coverage`` gave
+96.7% (control 95.0%), 100% of lines and 99.2% of branches.
