@@ -155,20 +155,21 @@ check-floorplan: $(BUILD)/4_place.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/4_place.def --settings $(BUILD)/floorplan.json \
 	  --netlist $(BUILD)/synth.v --chains $(BUILD)/scan_chains.txt
 
+# the floorplan check on a damaged copy of the placed DEF must fail with the item given: DEF, FAIL line pattern, what it must catch
+define floorplan_must_fail
+	python3 scripts/check_floorplan.py --def $(1) --settings $(BUILD)/floorplan.json \
+	  --netlist $(BUILD)/synth.v --chains $(BUILD)/scan_chains.txt > $(1:.def=.txt); \
+	  status=$$?; grep FAIL $(1:.def=.txt); \
+	  if [ $$status -eq 1 ] && grep -q '$(2)' $(1:.def=.txt); then echo 'check-floorplan-bad: the check failed as it must'; \
+	  else echo 'check-floorplan-bad: the check did not catch $(3)'; exit 1; fi
+endef
+
 # the same check must fail on a macro moved into the keep-out, and on a chain input of the wrong polarity
 check-floorplan-bad: $(BUILD)/4_place.def
 	python3 tests/floorplan_bad_macro.py $(BUILD)/4_place.def $(BUILD)/floorplan.json $(BUILD)/bad_macro.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/bad_macro.def --settings $(BUILD)/floorplan.json \
-	  --netlist $(BUILD)/synth.v --chains $(BUILD)/scan_chains.txt > $(BUILD)/bad_macro.txt; \
-	  status=$$?; grep FAIL $(BUILD)/bad_macro.txt; \
-	  if [ $$status -eq 1 ] && grep -q 'FAIL  no instance in the keep-out' $(BUILD)/bad_macro.txt; then echo 'check-floorplan-bad: the check failed as it must'; \
-	  else echo 'check-floorplan-bad: the check did not catch the macro in the keep-out'; exit 1; fi
+	$(call floorplan_must_fail,$(BUILD)/bad_macro.def,FAIL  no instance in the keep-out,the macro in the keep-out)
 	python3 tests/floorplan_bad_chain.py $(BUILD)/4_place.def $(BUILD)/bad_chain.def
-	python3 scripts/check_floorplan.py --def $(BUILD)/bad_chain.def --settings $(BUILD)/floorplan.json \
-	  --netlist $(BUILD)/synth.v --chains $(BUILD)/scan_chains.txt > $(BUILD)/bad_chain.txt; \
-	  status=$$?; grep FAIL $(BUILD)/bad_chain.txt; \
-	  if [ $$status -eq 1 ] && grep -q 'FAIL  chain 0 runs from scan_in\[0\]' $(BUILD)/bad_chain.txt; then echo 'check-floorplan-bad: the check failed as it must'; \
-	  else echo 'check-floorplan-bad: the check did not catch the inverted chain input'; exit 1; fi
+	$(call floorplan_must_fail,$(BUILD)/bad_chain.def,FAIL  chain 0 runs from scan_in\[0\],the inverted chain input)
 
 # pictures of the placement, drawn from the DEF
 images: $(BUILD)/4_place.def
