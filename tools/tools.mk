@@ -24,4 +24,4 @@ simulate = poppy sim -f $(1) --top $(2) $(3)
 simulate_netlist = $(call simulate,$(1),$(2),--timescale 1ns/10ps -nospecify --threads 4 $(3))
 
 # four-state simulation at a window size: file list, top, SCAN_BYTES, plusargs
-simulate_sized = poppy sim -f $(1) --top $(2) -GSCAN_BYTES=$(3) $(4)
+simulate_sized = $(call simulate,$(1),$(2),-GSCAN_BYTES=$(3) $(4))
