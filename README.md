@@ -50,10 +50,12 @@ project's own checks pass on the same layout. `make signoff` at commit
 8745586 gave SIGNOFF PASS again with the same layout figures. Nothing stands in
 `signoff/pending` or `tb/pending`. The sign-off excerpts are in
 `runs/signoff_4.rst` and `runs/signoff_2.rst`, and the table of runs in
-`runs/runs.csv`. Later commits change documents and run records, and fold
+`runs/runs.csv`. Later commits change documents and run records, fold
 the bench's two reset-with-fill checks into one task with the same
 sequence of stimuli (the bench, mutant and coverage figures were taken
-again after it).
+again after it), and fold repeated make recipes (the failing inputs of the
+floorplan check, the sized simulation command) without changing the
+commands they run.
 
 RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
 47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
