@@ -26,7 +26,7 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib
+views: $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib $(BUILD)/views/pdec.lef $(BUILD)/views/pdec.gds
 layout: gds views
 
 # a stage is redone when the checksum of its inputs changes, whatever their dates
@@ -133,11 +133,57 @@ check-gds-bad: $(BUILD)/final.odb flow/merge_gds.py
 	else grep '^merge_gds: .* vias of the DEF have no layout' $(BUILD)/gds_bad/merge.log && echo 'check-gds-bad: the merge failed as it must'; fi
 
 # hand-off views, the Liberty of each corner written in a session of its own
-$(BUILD)/views/pdec_ss.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
+$(BUILD)/views/pdec_ss.lib: $(BUILD)/final.odb flow/views.tcl scripts/post_views.py $(SDC_FILES)
 	VIEWS_DIR=$(BUILD)/views VIEW_CORNER=slow /usr/bin/time -f 'views slow: %e s' $(call layout,flow/views.tcl,$(BUILD)/views_slow.log) > /dev/null
+	@grep '^views:' $(BUILD)/views_slow.log
+	python3 scripts/post_views.py lib $@
 
-$(BUILD)/views/pdec_ff.lib: $(BUILD)/final.odb flow/views.tcl $(SDC_FILES)
+$(BUILD)/views/pdec_ff.lib: $(BUILD)/final.odb flow/views.tcl scripts/post_views.py $(SDC_FILES)
 	VIEWS_DIR=$(BUILD)/views VIEW_CORNER=fast /usr/bin/time -f 'views fast: %e s' $(call layout,flow/views.tcl,$(BUILD)/views_fast.log) > /dev/null
+	python3 scripts/post_views.py lib $@
+
+# the slow session also writes the abstract with every occupied layer closed, and what lies over the keep-out;
+# the steps after them depend on the Liberty view for the reason given at final.odb
+$(BUILD)/abstract.lef $(BUILD)/reports/views_keepout.txt $(BUILD)/views/pdec.v $(BUILD)/views/pdec.spef $(BUILD)/views/pdec.sdc: $(BUILD)/views/pdec_ss.lib
+
+$(BUILD)/views/pdec.lef: $(BUILD)/views/pdec_ss.lib scripts/post_views.py
+	python3 scripts/post_views.py lef $(BUILD)/abstract.lef $@ --settings $(BUILD)/floorplan.json --contents $(BUILD)/reports/views_keepout.txt
+
+$(BUILD)/views/pdec.gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the abstract keeps M1 to M3 open over the keep-out and has its supplies on M9, and no view has an input-to-output arc
+.PHONY: check-views check-views-bad views-commit
+VIEW_CHECK = python3 scripts/check_views.py --def $(BUILD)/final.def --settings $(BUILD)/floorplan.json
+
+check-views: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib
+	$(VIEW_CHECK) --lef $(BUILD)/views/pdec.lef --lib $(BUILD)/views/pdec_ss.lib --lib $(BUILD)/views/pdec_ff.lib
+
+# the check must fail on a damaged copy with the message given: LEF or Liberty option, FAIL line pattern, what it must catch
+define views_must_fail
+	$(VIEW_CHECK) $(1) > $(BUILD)/views_bad/$(3).txt; \
+	  status=$$?; grep FAIL $(BUILD)/views_bad/$(3).txt; \
+	  if [ $$status -eq 1 ] && grep -q '$(2)' $(BUILD)/views_bad/$(3).txt; then echo 'check-views-bad: the check failed on $(3) as it must'; \
+	  else echo 'check-views-bad: the check did not catch $(3)'; exit 1; fi
+endef
+
+# on the abstract before the keep-out is opened, on the abstract without its VDD pin, and on a Liberty view whose
+# first clock-to-output arc is made combinational
+check-views-bad: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib
+	mkdir -p $(BUILD)/views_bad
+	$(call views_must_fail,--lef $(BUILD)/abstract.lef,^FAIL  M2 open over the keep-out,closed_keepout)
+	sed '/^  PIN VDD$$/,/^  END VDD$$/d' $(BUILD)/views/pdec.lef > $(BUILD)/views_bad/no_vdd.lef
+	! cmp -s $(BUILD)/views/pdec.lef $(BUILD)/views_bad/no_vdd.lef
+	$(call views_must_fail,--lef $(BUILD)/views_bad/no_vdd.lef,^FAIL  VDD pin,no_vdd)
+	sed '0,/timing_type : rising_edge;/s//timing_type : combinational;/' $(BUILD)/views/pdec_ss.lib > $(BUILD)/views_bad/through.lib
+	! cmp -s $(BUILD)/views/pdec_ss.lib $(BUILD)/views_bad/through.lib
+	$(call views_must_fail,--lib $(BUILD)/views_bad/through.lib,^FAIL  .*no combinational arc from an input,through)
+
+# the committed abstract and timing views, copied from the build for the integration
+VIEWS_COMMITTED := views
+views-commit: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib
+	cp $^ $(VIEWS_COMMITTED)/
 
 # equivalence of the placed netlist and the RTL
 $(BUILD)/equivalence.sum: $(BUILD)/4_place.v $(RTL_FILES) $(TOOL_FILES) FORCE

@@ -1,10 +1,14 @@
 include = "signoff/pdec.limits.toml"
 design = "design.json"
 
+# the build folder, which a trial layout can replace with -D build=FOLDER
+[vars]
+build = "build/pdec"
+
 [files]
-synth = "build/pdec/synth.v"
-def = "build/pdec/final.def"
-gds = "build/pdec/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -67,3 +71,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 sources.VDD = [["M9", 27.480, 26.080], ["M9", 70.680, 26.080], ["M9", 124.680, 26.080], ["M9", 178.680, 26.080], ["M9", 221.880, 26.080], ["M9", 275.880, 26.080], ["M9", 27.480, 76.080], ["M9", 70.680, 76.080], ["M9", 124.680, 76.080], ["M9", 178.680, 76.080], ["M9", 221.880, 76.080], ["M9", 275.880, 76.080]]
 sources.VSS = [["M9", 46.280, 51.080], ["M9", 100.280, 51.080], ["M9", 154.280, 51.080], ["M9", 197.480, 51.080], ["M9", 251.480, 51.080], ["M9", 46.280, 101.080], ["M9", 100.280, 101.080], ["M9", 154.280, 101.080], ["M9", 197.480, 101.080], ["M9", 251.480, 101.080]]
+
+# hand-off views for the core, copied from the build by make views-commit
+[[rebuilt]]
+committed = "views/pdec.lef"
+built = "$build/views/pdec.lef"
+
+[[rebuilt]]
+committed = "views/pdec_ss.lib"
+built = "$build/views/pdec_ss.lib"
+
+[[rebuilt]]
+committed = "views/pdec_ff.lib"
+built = "$build/views/pdec_ff.lib"
