@@ -36,9 +36,11 @@ Port          Dir   Description
 ``rst_n``     in    Core reset, active low, synchronous to ``clk``.
 ``test_mode`` in    Test mode. 0 in functional operation. At 1 with
                     ``scan_en`` at 0 the block works as in functional
-                    operation, except that the core logic is in reset
-                    exactly at the edges at which ``rst_n`` is sampled low
-                    (the pin drives the reset without the register).
+                    operation. Only the core logic's reset moves: it is
+                    in reset exactly at the edges at which ``rst_n`` is
+                    sampled low, because the pin drives it without the
+                    register. The ports behave in a core reset as in
+                    functional operation.
 ``scan_en``   in    Scan shift enable. 0 in functional operation.
 ``scan_in``   in    Scan chain inputs, 8 bits.
 ``scan_out``  out   Scan chain outputs, 8 bits. Held low by the RTL until
@@ -149,9 +151,9 @@ line need not be in consecutive cycles.
 * A second beat with no first beat pending is accepted and discarded.
 * A first beat that arrives while another first beat is pending replaces
   it. The replaced half line is discarded and produces no ``fill_done``.
-* At ``SCAN_BYTES`` = 32 ``fill_ready`` is high in every cycle outside
-  reset, because a line takes two cycles to scan and two beats to deliver.
-  At ``SCAN_BYTES`` = 16 a line takes four cycles to scan, and
+* At ``SCAN_BYTES`` = 32 ``fill_ready`` is high in every cycle outside a
+  core reset, because a line takes two cycles to scan and two beats to
+  deliver. At ``SCAN_BYTES`` = 16 a line takes four cycles to scan, and
   ``fill_ready`` falls while both line buffer entries are occupied.
 
 Timing of one line, with its second beat accepted at edge 0:
@@ -266,14 +268,7 @@ Redirect
 ``redir_in_valid`` and ``redir_in_addr`` are sampled at every edge. A
 redirect sampled at edge 0 is on ``redir_out_valid`` and ``redir_out_addr``
 in the cycle that ends at edge 3, so the latency is 3 cycles. There is no
-back-pressure. The redirect input register is reset straight from
-``rst_n``, so a redirect sampled at edge ``r`` passes. A redirect sampled
-at an edge from ``a`` to ``r - 1`` is lost, and ``redir_out_valid`` is low
-in every cycle in which ``rst_n`` is low. In general a redirect sampled at
-edge ``e`` is lost when ``e`` lies from ``a`` to ``r - 1``, when a later
-stage would load it at an edge from ``a + 1`` to ``r`` (at ``e + 1`` or
-``e + 2``), or when it would appear in a cycle in which ``rst_n`` is low
-(the cycle that ends at ``e + 3``).
+back-pressure. The redirects that a core reset loses are given in Resets.
 
 Control registers
 -----------------
@@ -329,7 +324,8 @@ until the core has finished it:
 The data phase holds ``hreadyout`` low until the core acknowledges, then
 ends with OKAY. It ends with ERROR instead, and leaves ``DBG_DATA``
 unchanged, when ``STATUS.core_in_reset`` is 1 at its start or becomes 1
-before the acknowledge. The register write itself (the ``CTRL`` fields or
+before the acknowledge. When it is 1 at the start, the ERROR response
+follows the first wait state at once. The register write itself (the ``CTRL`` fields or
 ``DBG_SEL``) takes place in either case. A request that the fabric does not see fail,
 because the core's reset was too short to show in ``core_in_reset``, is
 carried out by the core after its reset and ends with OKAY and the right
@@ -353,40 +349,69 @@ Resets
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``fill_ready``, ``fetch_ready``, ``mark_valid``, ``fill_done`` and
-``redir_out_valid`` are low in every cycle in which ``rst_n`` is low. In general a redirect sampled at
-edge ``e`` is lost when ``e`` lies from ``a`` to ``r - 1``, when a later
-stage would load it at an edge from ``a + 1`` to ``r`` (at ``e + 1`` or
-``e + 2``), or when it would appear in a cycle in which ``rst_n`` is low
-(the cycle that ends at ``e + 3``).
-``fill_ready``, ``fetch_ready``, ``mark_valid`` and ``fill_done`` are also
-low in every cycle that ends at an edge from ``a + 1`` to ``r``, while the
-core logic is in reset. A fill beat or fetch request can therefore be accepted at edge
-``r + 1`` at the earliest, and is accepted there if offered. A core reset
-clears every pipeline and every line valid bit. A request or line whose
-``mark_valid`` or ``fill_done`` would appear in the cycle that ends at
-edge ``a`` or later is lost, and a half-delivered line is dropped. A core
-reset does not clear the SRAMs. A fill write that has reached the bank
-registers when the reset arrives can still complete, and its line stays
-invalid. The data outputs and the fabric registers are not changed.
+Every output of the core domain is driven by a register, and ``rst_n``
+reaches register inputs only. The ready and valid registers clear at every
+edge that samples ``rst_n`` low, so the cycle that ends at edge ``a`` still
+shows what the running logic set. The table gives the ready and valid
+outputs in the cycles around a core reset, each cycle named by the edge at
+which it ends.
+
+=================================== ============== ==================== ===========
+Output                              Edge ``a``     ``a + 1`` to ``r``   ``r + 1``
+=================================== ============== ==================== ===========
+``fill_ready``, ``fetch_ready``     As the logic   Low                  High
+                                    sets it
+``mark_valid``, ``fill_done``,      As due         Low                  Low
+``redir_out_valid``
+=================================== ============== ==================== ===========
+
+A fill beat or fetch request offered in the cycle that ends at edge ``a``
+is accepted at edge ``a`` if ready is high there, and is then lost with
+everything else in flight. The first transfer after the reset is accepted
+at edge ``r + 1``, and is accepted there if offered. A ``mark_valid`` or
+``fill_done`` due in the cycle that ends at edge ``a`` is shown and counts
+as delivered. A request or line whose ``mark_valid`` or ``fill_done``
+would appear in the cycle that ends at edge ``a + 1`` or later is lost, and
+a half-delivered line is dropped.
+
+A redirect sampled at edge ``e`` would appear in the cycle that ends at
+edge ``e + 3``. It is lost when ``e`` lies from ``a - 2`` to ``r - 1``, and
+passes when it is sampled at edge ``r`` or later.
+
+A core reset clears every pipeline and every line valid bit. It does not
+clear the SRAMs. A fill write that has reached the bank registers when the
+reset arrives can still complete, and its line stays invalid. The data
+outputs are not reset. They can change in the cycle that ends at edge
+``a + 1`` (the marks of a request due there load at edge ``a`` while
+``mark_valid`` clears), which the rule in Output values outside their valid
+cycles allows. The fabric registers are not changed.
 ``STATUS.parity_error`` is cleared and ``STATUS.core_in_reset`` reads 1
 while the core is in reset, after the synchronizer's delay.
+
+In test mode with ``scan_en`` at 0 the core logic is in reset at the edges
+from ``a`` to ``r - 1`` instead. The ports behave exactly as above, in the
+table and for the redirects.
 
 Fabric reset (``hresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fabric logic is reset straight from ``hresetn``, so an address phase
-sampled at the first edge at which ``hresetn`` is high is taken.
-``hreadyout`` is high and ``hresp`` is low in every cycle in which
-``hresetn`` is low. A fabric reset returns ``CTRL`` and ``DBG_SEL`` to
-their reset values, drops a request in flight without a response, and
-does not touch the core. ``DBG_DATA`` is not reset. If enable was 0, the
-reset sets it to 1, which invalidates all lines as any change from 0 to 1
-does. After a fabric reset no request is made into the core for 16
-``hclk`` cycles, and not before the core has withdrawn its acknowledge of
-any request that was in flight, so a late acknowledge from before the
-reset can never complete a later request. A request written in that time
-waits in its data phase.
+The fabric logic, ``hreadyout`` and ``hresp`` included, is reset straight
+from ``hresetn``, and edges ``a`` and ``r`` are counted on ``hclk``. In the
+cycle that ends at edge ``a`` the two outputs show what the logic left
+there, for example a wait state or the first cycle of an ERROR response.
+In every cycle that ends at an edge from ``a + 1`` to ``r``, ``hreadyout``
+is high and ``hresp`` low. An address phase sampled at edge ``r`` is taken
+as any other.
+
+A data phase still waiting at edge ``a`` ends there without a response.
+A fabric reset returns ``CTRL`` and ``DBG_SEL`` to their reset values, drops
+a request in flight, and does not touch the core. ``DBG_DATA`` is not
+reset. If enable was 0, the reset sets it to 1, which invalidates all
+lines as any change from 0 to 1 does. After a fabric reset no request is
+made into the core for 16 ``hclk`` cycles, and not before the core has
+withdrawn its acknowledge of any request that was in flight, so a late
+acknowledge from before the reset can never complete a later request. A
+request written in that time waits in its data phase.
 
 Where requests meet
 -------------------
@@ -409,10 +434,14 @@ flight
 Enable 0 and a fill in flight      The fill is dropped.
 Enable 1 to 0 to 1                 All lines invalid; fills in flight
                                    dropped.
-Core reset mid-traffic             As in Resets, then normal from ``r + 1``.
+Core reset mid-traffic             Results due up to edge ``a`` are
+                                   shown. Later ones and a transfer
+                                   accepted at ``a`` are lost. Normal from
+                                   ``r + 1``, as in Resets.
 Core reset in a debug read         ERROR if the fabric sees the reset,
                                    otherwise OKAY with the right word.
-Fabric reset in a debug read       No response. The next request waits as
+Fabric reset in a debug read       No response. The wait state shows until
+                                   edge ``a``. The next request waits as
                                    in Resets.
 Parity error and clear at one edge The bit stays set.
 ================================== =========================================

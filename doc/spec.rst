@@ -167,20 +167,26 @@ Resets
 Both resets are synchronous to their own clocks and are asserted and
 released on an edge of that clock. The core registers ``rst_n`` once near
 the pin (``rst_q``) and distributes it. In test mode the pin drives the
-reset directly, so that the reset is controllable during test. The ready
-and valid outputs are forced low straight from ``rst_n``, and
-``fill_ready``, ``fetch_ready``, ``mark_valid`` and ``fill_done`` also
-from ``rst_q``, so no port takes a transfer while the logic behind it is
-in reset, and no result of work that the reset cancels reaches a port. The redirect input register is reset from the pin,
-so that a redirect in the first cycle after the reset is not lost. The
-fabric domain is small and runs at 2.5 ns, so all of it is reset straight
-from ``hresetn``, which lets the first address phase after the reset be
-taken.
+reset directly, so that the reset is controllable during test. Every output
+of the block is driven from a register, and ``rst_n`` reaches register
+inputs only, so the block has no path from an input to an output. The
+ready and valid registers of the fill, fetch and redirect ports also
+sample the pin, so they are low from the cycle after the first edge that
+samples ``rst_n`` low until the core logic leaves reset. No port takes a
+transfer while the logic behind it is in reset, and no result of work that
+the reset cancels reaches a port. In the cycle that ends at that first
+edge the logic still runs, so a transfer offered there is accepted and
+then lost with the rest of the work in flight (see the Interface, Resets).
+The redirect input register is reset from the pin, so that a redirect in
+the first cycle after the reset is not lost. The fabric domain is small
+and runs at 2.5 ns, so all of it is reset straight from ``hresetn``, which
+lets the first address phase after the reset be taken. ``hreadyout`` and
+``hresp`` are registers of that domain.
 
 The ``rst_n`` input budget is 250 ps, the project's own figure, because the
-core's reset controller is a neighbour on the north edge and the path from
-the pin reaches the forced-low gates of the east and west ports within the
-same cycle.
+core's reset controller is a neighbour on the north edge and the pin
+reaches the port registers at the east and west edges within the same
+cycle.
 
 Crossings
 ---------

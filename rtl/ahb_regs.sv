@@ -171,9 +171,10 @@ module ahb_regs (
     end
   end
 
-  // held while hresetn is low
-  assign hreadyout = hreadyout_q | fabric_rst;
-  assign hresp = hresp_q & ~fabric_rst;
+  // the response outputs are registers, high and low from the first edge
+  // that samples hresetn low, so no path runs from an input to them
+  assign hreadyout = hreadyout_q;
+  assign hresp = hresp_q;
 
   // debug word, taken with the acknowledge and not reset
   logic [63:0] debug_data;

@@ -1,6 +1,7 @@
 module fetch_align (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // fetch port, port_ready is the ready seen outside
@@ -210,8 +211,9 @@ module fetch_align (
   // output register
   logic output_clk;
 
+  // the valid register also clears at the edge that samples the reset pin low
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | port_rst) begin
       mark_valid <= 1'b0;
     end else begin
       mark_valid <= rd_valid;

@@ -3,6 +3,7 @@ module fill_in #(
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         port_rst,
   input  logic                         scan_en,
 
   // fill port, port_ready is the ready seen outside
@@ -167,10 +168,20 @@ module fill_in #(
     assign window_bytes[8*position +: 8] = chosen;
   end
 
-  // ready falls while a line waits behind a scan that has windows left
+  // the port's ready is a register: it falls at the edge that samples the
+  // reset pin low and rises at the edge that samples it high, so no path
+  // runs from the pin to the port. With two windows a line it is high
+  // outside reset.
   if (WINDOWS == 2) begin : g_always_ready
-    assign ready = 1'b1;
+    logic ready_q;
+
+    always_ff @(posedge clk) begin
+      ready_q <= ~port_rst;
+    end
+
+    assign ready = ready_q;
   end else begin : g_paced_ready
+    // ready also falls while a line waits behind a scan that has windows left
     logic ready_q;
     logic pending_next;
     logic busy_next;
@@ -181,7 +192,9 @@ module fill_in #(
     assign busy_next = second_beat | (scan_more & ~window_at[WINDOWS-2]);
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (port_rst) begin
+        ready_q <= 1'b0;
+      end else if (rst) begin
         ready_q <= 1'b1;
       end else begin
         ready_q <= ~(pending_next & busy_next);

@@ -3,6 +3,7 @@ module mark_banks #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // control
@@ -145,8 +146,9 @@ module mark_banks #(
     .gated_clk (done_clk)
   );
 
+  // the port registers also clear at the edge that samples the reset pin low
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | port_rst) begin
       fill_done <= 1'b0;
     end else begin
       fill_done <= stage_valid[DONE_STAGE];
@@ -175,9 +177,12 @@ module mark_banks #(
     end
   end
 
-  // fetch ready falls for the request that would meet a taken SRAM edge
+  // fetch ready falls for the request that would meet a taken SRAM edge, and
+  // from the edge that samples the reset pin low to the one that samples it high
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
+      fetch_ready <= 1'b0;
+    end else if (rst) begin
       fetch_ready <= 1'b1;
     end else begin
       fetch_ready <= ~stage_valid[READY_STAGE] & ~debug_slot[3];

@@ -83,13 +83,15 @@ module pdec #(
   logic                         window_last;
   logic [8*(SCAN_BYTES+14)-1:0] window_bytes;
 
-  assign fill_ready = fill_in_ready & rst_n & ~rst_q;
+  // every output comes from a register; rst_n reaches register inputs only
+  assign fill_ready = fill_in_ready;
 
   fill_in #(
     .SCAN_BYTES (SCAN_BYTES)
   ) u_fill_in (
     .clk          (clk),
     .rst          (core_rst),
+    .port_rst     (~rst_n),
     .scan_en      (scan_en),
     .fill_valid   (fill_valid),
     .port_ready   (fill_ready),
@@ -218,14 +220,14 @@ module pdec #(
   logic [63:0] debug_word;
   logic        parity_fail;
 
-  // a result loaded at the edge that first samples rst_n low is dropped too
-  assign fill_done = unit_fill_done & rst_n & ~rst_q;
+  assign fill_done = unit_fill_done;
 
   mark_banks #(
     .SCAN_BYTES (SCAN_BYTES)
   ) u_mark_banks (
     .clk            (clk),
     .rst            (core_rst),
+    .port_rst       (~rst_n),
     .scan_en        (scan_en),
     .core_enable    (core_enable),
     .invalidate     (invalidate),
@@ -258,12 +260,13 @@ module pdec #(
   // fetch align
   logic unit_mark_valid;
 
-  assign fetch_ready = banks_ready & rst_n & ~rst_q;
-  assign mark_valid = unit_mark_valid & rst_n & ~rst_q;
+  assign fetch_ready = banks_ready;
+  assign mark_valid = unit_mark_valid;
 
   fetch_align u_fetch_align (
     .clk              (clk),
     .rst              (core_rst),
+    .port_rst         (~rst_n),
     .scan_en          (scan_en),
     .fetch_valid      (fetch_valid),
     .port_ready       (fetch_ready),
@@ -290,7 +293,7 @@ module pdec #(
   // redirect feedthrough
   logic unit_redir_valid;
 
-  assign redir_out_valid = unit_redir_valid & rst_n;
+  assign redir_out_valid = unit_redir_valid;
 
   redirect_pipe u_redirect_pipe (
     .clk       (clk),

@@ -60,8 +60,9 @@ module redirect_pipe (
   // east register
   logic east_clk;
 
+  // the output valid register also clears at the edge that samples the reset pin low
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | input_rst) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= middle_valid;

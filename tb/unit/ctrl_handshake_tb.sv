@@ -183,14 +183,25 @@ module ctrl_handshake_tb;
     invalidate_last <= invalidate;
   end
 
-  // outputs during a fabric reset
+  // outputs during a fabric reset: OKAY after every edge that samples hresetn
+  // low, and at the first such edge a wait state that the logic left
+  logic hresetn_last = 1'b1;
+  int   first_edge_waits;
+
   always @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn_last) begin
       checks++;
       if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-        fail("hreadyout or hresp wrong while hresetn is low");
+        fail("hreadyout or hresp wrong after an edge that sampled hresetn low");
+      end
+    end else if (!hresetn && u_ahb_regs.waiting) begin
+      checks++;
+      first_edge_waits++;
+      if (hreadyout !== 1'b0 || hresp !== 1'b0) begin
+        fail("hreadyout or hresp left the wait state at the first edge that sampled hresetn low");
       end
     end
+    hresetn_last = hresetn;
   end
 
   // AHB master, drives just after an edge and samples at the edge
@@ -317,6 +328,7 @@ module ctrl_handshake_tb;
     void'($urandom(SEED));
     errors = 0;
     checks = 0;
+    first_edge_waits = 0;
     long_errors = 0;
     short_errors = 0;
     short_okays = 0;
@@ -606,7 +618,8 @@ module ctrl_handshake_tb;
 
     $display("ctrl_handshake_tb: %0d checks, %0d debug reads served, %0d invalidates", checks, debug_served, invalidate_count);
     $display("core resets in a read: long %0d/20 ERROR, short %0d ERROR and %0d OKAY", long_errors, short_errors, short_okays);
-    if (errors != 0 || long_errors < 10 || short_okays < 5) begin
+    $display("fabric resets whose first edge met a wait state: %0d", first_edge_waits);
+    if (errors != 0 || long_errors < 10 || short_okays < 5 || first_edge_waits < 10) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
     end

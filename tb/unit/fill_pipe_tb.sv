@@ -55,13 +55,14 @@ module fill_pipe_tb;
   end
 
   assign core_rst = rst_q;
-  assign port_ready = ready & rst_n & ~rst_q;
+  assign port_ready = ready;
 
   fill_in #(
     .SCAN_BYTES (SCAN_BYTES)
   ) u_fill_in (
     .clk          (clk),
     .rst          (core_rst),
+    .port_rst     (~rst_n),
     .scan_en      (1'b0),
     .fill_valid   (fill_valid),
     .port_ready   (port_ready),
@@ -223,6 +224,7 @@ module fill_pipe_tb;
 
   // bench view of the fill port
   logic       pending = 1'b0;
+  logic       rst_n_last = 1'b0;
   logic [9:0] pending_line;
   int         pending_entry;
   longint     first_seen [$];
@@ -241,11 +243,16 @@ module fill_pipe_tb;
       end
     end
 
-    // port behaviour
-    if (rst_n && !rst_q && ready !== 1'b1 && (SCAN_BYTES == 32 || !pending)) begin
+    // port behaviour: low after every edge that samples rst_n low, else as the logic sets it
+    if (edge_count > 0 && !rst_n_last && ready !== 1'b0) begin
+      $error("fill_ready high at edge %0d after an edge that sampled rst_n low", edge_count);
+      errors++;
+    end
+    if (edge_count > 0 && rst_n_last && ready !== 1'b1 && (SCAN_BYTES == 32 || !pending)) begin
       $error("fill_ready low outside reset at edge %0d", edge_count);
       errors++;
     end
+    rst_n_last = rst_n;
 
     if (fill_valid && port_ready) begin
       beat_t beat;

@@ -13,6 +13,7 @@ module mark_banks_tb;
 
   logic         clk;
   logic         rst;
+  logic         port_rst;
   logic         core_enable;
   logic         invalidate;
   logic         first_take;
@@ -45,6 +46,7 @@ module mark_banks_tb;
   ) dut (
     .clk            (clk),
     .rst            (rst),
+    .port_rst       (port_rst),
     .scan_en        (1'b0),
     .core_enable    (core_enable),
     .invalidate     (invalidate),
@@ -134,7 +136,11 @@ module mark_banks_tb;
   int          pool [8];
   int          last_take_cycle;
   int          last_first_cycle;
+  int          reset_from;
   int          reset_until;
+  int          reset_count;
+  int          hidden_done;
+  bit          port_lead;
 
   function automatic bit even_parity(input logic [63:0] word);
     return ^word == 1'b0;
@@ -185,8 +191,10 @@ module mark_banks_tb;
     int   line;
     bit   in_reset;
 
-    in_reset = (cycle < reset_until);
+    // the pin's reset comes one cycle ahead of the core's in functional mode, with it in test mode
+    in_reset = cycle >= reset_from && cycle < reset_until;
     rst = in_reset;
+    port_rst = port_lead ? (cycle + 1 >= reset_from && cycle + 1 < reset_until) : in_reset;
 
     first_take = 1'b0;
     line_take = 1'b0;
@@ -391,6 +399,18 @@ module mark_banks_tb;
   task automatic check_cycle();
     bit expect_ready;
     ready_seen[cycle] = fetch_ready;
+
+    // both port registers clear at an edge that samples port_rst high
+    if (port_rst === 1'b1) begin
+      if (fetch_ready !== 1'b0 || fill_done !== 1'b0) begin
+        fail($sformatf("fetch_ready %b and fill_done %b after an edge with port_rst high", fetch_ready, fill_done));
+      end
+      if (expect_done_line.exists(cycle)) begin
+        hidden_done += !rst;
+        expect_done_line.delete(cycle);
+      end
+    end
+
     if (rst || cycle < 8) begin
       return;
     end
@@ -481,7 +501,13 @@ module mark_banks_tb;
     core_enable = 1'b1;
     last_take_cycle = -10;
     last_first_cycle = -10;
+    reset_from = 0;
     reset_until = 4;
+    reset_count = 0;
+    hidden_done = 0;
+    port_lead = 1'b1;
+    port_rst = 1'b1;
+    rst = 1'b1;
     sample_pending = 1'b0;
     last_reset_cycle = -100;
     model_reset();
@@ -489,8 +515,15 @@ module mark_banks_tb;
     for (cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       check_cycle();
-      if (cycle == CYCLES / 2) begin
-        reset_until = cycle + 3;
+      // six resets in mid traffic, alternately as in functional and test mode; a
+      // functional one waits for a fill_done due just after its first edge
+      if (reset_count < 6 && cycle >= (reset_count + 1) * CYCLES / 8 && cycle >= reset_until + 20) begin
+        port_lead = reset_count % 2 == 0;
+        if (!port_lead || expect_done_line.exists(cycle + 1)) begin
+          reset_from = cycle + 1;
+          reset_until = cycle + 4;
+          reset_count++;
+        end
       end
       drive_cycle();
       sram_edge();
@@ -499,7 +532,10 @@ module mark_banks_tb;
 
     $display("mark_banks_tb SCAN_BYTES=%0d: %0d reads, %0d debug reads, %0d fill_done, %0d dropped lines, %0d parity failures checked",
              SCAN_BYTES, reads_checked, debug_checked, done_checked, drops, parity_checked);
-    if (errors != 0 || reads_checked < CYCLES / 4 || debug_checked < CYCLES / 200 || drops == 0 || parity_checked == 0) begin
+    $display("mark_banks_tb SCAN_BYTES=%0d: %0d resets, %0d fill_done pulses cleared by port_rst alone", SCAN_BYTES,
+             reset_count, hidden_done);
+    if (errors != 0 || reads_checked < CYCLES / 4 || debug_checked < CYCLES / 200 || drops == 0 || parity_checked == 0 ||
+        reset_count < 6 || hidden_done < 3) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
     end
