@@ -239,7 +239,7 @@ FORCE:
 # verification and CI
 SIGNOFF_CONFIG := signoff/pdec.toml
 FAKERAM_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
-.PHONY: ci model-test bench signoff-early check-reset check-reset-bad
+.PHONY: ci model-test bench signoff-early check-reset check-reset-bad check-reset-ports check-reset-ports-bad
 
 model-test:
 	python3 model/test_model.py
@@ -265,11 +265,35 @@ check-reset-bad: $(BUILD)/reset_x.f
 	  echo 'check-reset-bad: the check passed without a reset'; exit 1; \
 	else grep -m1 'RESET_X FAIL' $(BUILD)/reset_x_bad.log; echo 'check-reset-bad: the check failed as it must'; fi
 
+# no port takes a transfer at an edge at which the core logic is in reset, in either mode
+$(BUILD)/reset_ports.f: design.json
+	@mkdir -p $(@D)
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
+	echo tb/models/ICGx1_ASAP7_75t_L.v >> $@
+	echo $(FAKERAM_MODEL) >> $@
+	echo tests/reset_ports/reset_ports_tb.sv >> $@
+
+check-reset-ports: $(BUILD)/reset_ports.f
+	for mode in 0 1; do \
+	  $(call simulate,$(BUILD)/reset_ports.f,reset_ports_tb,+test_mode=$$mode) > $(BUILD)/reset_ports_$$mode.log 2>&1 || { tail -5 $(BUILD)/reset_ports_$$mode.log; exit 1; }; \
+	  grep 'RESET_PORTS PASS' $(BUILD)/reset_ports_$$mode.log || exit 1; \
+	done
+
+# the same check on a copy whose test mode takes the core reset straight from the pin must fail
+check-reset-ports-bad: $(BUILD)/reset_ports.f
+	mkdir -p $(BUILD)/reset_ports_bad
+	sed 's/assign core_rst = rst_q;/assign core_rst = test_mode ? ~rst_n : rst_q;/' rtl/pdec.sv > $(BUILD)/reset_ports_bad/pdec.sv
+	! cmp -s rtl/pdec.sv $(BUILD)/reset_ports_bad/pdec.sv
+	sed 's|^rtl/pdec.sv$$|$(BUILD)/reset_ports_bad/pdec.sv|' $(BUILD)/reset_ports.f > $(BUILD)/reset_ports_bad/run.f
+	if $(call simulate,$(BUILD)/reset_ports_bad/run.f,reset_ports_tb,+test_mode=1) > $(BUILD)/reset_ports_bad/run.log 2>&1; then \
+	  echo 'check-reset-ports-bad: the check passed with the pin driving the test-mode reset'; exit 1; \
+	else grep -m1 'RESET_PORTS FAIL' $(BUILD)/reset_ports_bad/run.log; echo 'check-reset-ports-bad: the check failed as it must'; fi
+
 signoff-early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(BUILD)/signoff-early
 
 ci: model-test unit bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
-  check-scan check-scan-bad check-reset check-reset-bad signoff-early
+  check-scan check-scan-bad check-reset check-reset-bad check-reset-ports check-reset-ports-bad signoff-early
 
 # bus stations, layout targets and scan shift, on the placed layout or with LAYOUT_STAGE=routed on the final one
 LAYOUT_STAGE ?= placed
@@ -320,7 +344,7 @@ check-scan-bad: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 # the whole block from a clean checkout: layout to GDS and views, the own checks on the routed layout, then sign-off
 .PHONY: signoff
 signoff: layout
-	$(MAKE) check-floorplan check-reset
+	$(MAKE) check-floorplan check-reset check-reset-ports
 	$(MAKE) check-stations check-layout check-scan LAYOUT_STAGE=routed
 	signoff run $(SIGNOFF_CONFIG)
 

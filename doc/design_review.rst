@@ -8,6 +8,21 @@ test or run that covers it. The results are those of the fourth full sign-off ru
 in the run records, and of the own checks run with it
 (floorplan check and density map for R9).
 
+This review covered the reset behaviour at the ports after every output
+became a register and ``rst_n`` came to reach register inputs only. The
+reviewer worked each reset case through edge by edge against the
+specification's requirements, the specification, the interface and the
+RTL, and ran in the simulator the cases that no bench run reached. Its
+findings are rows T1 to T14, and it revised the fixes of R7 and S2. A row
+that holds names the statement of the interface that the RTL meets. The
+results of these rows are those of the sign-off command's bench, mutant and
+coverage checks on this change, and of ``make check-reset`` and
+``make unit`` where a row names them. In that sign-off run (lock, design,
+bench, mutants and coverage only) all twelve bench runs passed, 29 of 30
+mutants and 19 of 20 control mutants were caught, and the benches covered
+703 of 703 lines and 241 of 243 branches. T6 was fixed in the RTL after
+the review, and its check is ``make check-reset-ports``.
+
 ============ ============================================= ========================= ============================================== ======================== ==========================
 Id           Failing case                                  Severity                  Fix                                            Covered by               Result
 ============ ============================================= ========================= ============================================== ======================== ==========================
@@ -27,8 +42,12 @@ R5           A reset of one domain alone completes a       wrong function       
              debug read with a stale or cleared word.                                when the core is seen in reset.
 R6           Sticky parity error and parity inject         wrong function,           Both cross as levels through ``sync_2ff``.     bench ``parity``,        pass, both
              cross with no synchronizer.                   fails crossings           The clear is carried on the handshake.         sign-off crossings
-R7           Ports take transfers during the two edges     wrong function            Ready and valid outputs forced low straight    bench ``core_reset``,    pass, both
-             of the reset register.                                                  from the reset pins.                           ``fabric_reset``
+R7           Ports take transfers during the two edges of  wrong function            Every output is a register. The ready and      bench ``core_reset``,    pass, both
+             the reset register.                                                     valid registers of the fill, fetch and         ``fabric_reset``
+                                                                                     redirect ports sample ``rst_n``, and
+                                                                                     ``hreadyout`` and ``hresp`` are fabric
+                                                                                     registers reset from ``hresetn``. Revised by
+                                                                                     this review.
 R8           Macro clock energy left out of the IR basis.  may miss 3% IR            Each macro's clock gated by its access         sign-off power and ir    pass: 2.09% IR
                                                                                      enable. Grid sized for 1.5 mW per macro plus
                                                                                      the clock energy.
@@ -39,8 +58,10 @@ S1           A fetch accepted one cycle before the         wrong function       
              and samples the valid bit after the write                               belong to the same edge.
              has set it at edge 9.
 S2           An AHB access or a redirect in the first      wrong function            The fabric domain and the redirect input       bench ``fabric_reset``,  pass, both
-             cycle after its reset is sampled while the                              register are reset straight from their pins.   ``core_reset``
-             logic is still in reset, and lost.                                      ``hreadyout`` is high in reset.
+             cycle after its reset is sampled while the                              register are reset straight from their pins,   ``core_reset``
+             logic is still in reset, and lost.                                      and the ``hreadyout`` register is set at every
+                                                                                     edge that samples ``hresetn`` low. Revised by
+                                                                                     this review.
 S3           An older fill's write sets the valid bit      wrong function            A cancel flag per line in flight, set by a     bench ``refill``,        pass, both
              after a newer fill's first beat, or after                               newer first beat of the index, by              ``enable``
              an invalidate or a disable.                                             invalidate-all and by enable at 0.
@@ -52,4 +73,77 @@ S5           ``fill_done`` undefined for lines dropped     hangs the fetch unit 
 S6           After a one-cycle fabric reset, a cancelled   wrong function            No request for 16 ``hclk`` cycles after a      bench ``debug_reset``    pass
              debug read's late acknowledge completes the                             fabric reset, and not before the
              next read with the wrong word.                                          acknowledge is low.
+T1           Core resets of 1, 2, 3, 6 and up to 40        none, holds               None needed: the interface gives both ready    bench ``core_reset``:    pass
+             cycles, with a beat and a request offered in                            outputs low from a + 1 to r and high at r + 1, taken up to a, never
+             every cycle from before a to r + 4, including                           and the ready registers, which sample          from a + 1 to r, again
+             r, r + 1 and r + 2.                                                     ``rst_n``, do exactly that.                    at r + 1
+T2           A first or second beat and a request offered  none, holds               None needed: the interface states that such a  bench ``core_reset``:    pass
+             in the cycle that ends at a, taken by running                           transfer is taken and lost and that a half     half the resets take a
+             logic and cleared at a + 1. A half line whose                           line is dropped. A lone second beat after r is second beat at a, half a
+             second beat comes after r.                                              discarded.                                     first beat
+T3           A fetch in every pipeline stage and a line in none, holds               None needed: the valid registers clear at a,   bench ``core_reset``:    pass
+             every fill stage at a. ``mark_valid`` and                               and the data registers load at most once, at   results at every edge
+             ``fill_done`` due at a must show, later ones                            a, which the rule on output values allows.     from a - 5 to r + 16;
+             must not, and data outputs may change at                                                                               the hold rule in every
+             a + 1 only.                                                                                                            run
+T4           A fill write in the bank registers at a       none, holds               None needed: the interface states that the     bench ``core_reset``:    pass
+             writes its SRAM at a + 1                                                write can complete and its line stays invalid. requests from r + 1
+             while the core is in reset.                                             The reset clears the valid bit at the edge at  against the model; a
+                                                                                     which the write would set it, and the clear    copy whose set wins over
+                                                                                     wins.                                          the reset fails there
+T5           Redirects sampled at every edge from a - 5 to none, holds               None needed: the interface loses those sampled bench ``core_reset``:    pass
+             r + 4, in both modes.                                                   from a - 2 to r - 1. The west register is      exactly the redirects
+                                                                                     reset from the pin and the output register     from a - 2 to r - 1 lost
+                                                                                     clears at a.
+T6           Test mode with ``scan_en`` at 0. The core     fails a requirement in    The core logic is reset from ``rst_q`` in both make target              pass
+             logic was reset from the pin at a, but        test mode, ports as in    modes, so the port registers close one edge    ``check-reset-ports``,
+             ``fill_ready`` and ``fetch_ready``, loaded at functional mode           ahead of the logic's reset in test mode too.   in both modes; a copy
+             a - 1, are high in the cycle that ends at a.                            The test-mode paragraph of the interface and   with the pin driving the
+             A transfer offered there was taken at an edge                           the Resets section of the specification        test-mode reset fails it
+             at which the logic behind its port was in                               changed with it.
+             reset, against the specification's
+             requirements.
+T7           A long core reset in test mode seen through   none, holds               None needed: the interface gives               bench ``core_reset``:    pass
+             the fabric. ``core_in_reset`` crosses from                              ``core_in_reset`` at 1 after the               the long reset in test
+             ``rst_q``, one edge after the reset from the                            synchronizer's delay and ERROR for a read that mode, added by this
+             pin, and a debug read starts inside the                                 sees the reset, and the RTL does it. No bench  review; fails on a copy
+             reset.                                                                  run had reset the core in test mode during a   whose fabric never sees
+                                                                                     read.                                          a test-mode reset
+T8           Core resets of 1 to 30 cycles in mid debug    none, holds               None needed: the interface gives ERROR when    bench ``debug_reset``    pass
+             read, each followed at once by another read.                            the fabric sees the reset and otherwise OKAY
+                                                                                     with the right word, and the RTL does it.
+T9           Fabric resets whose first edge meets the wait none, holds               None needed: the interface gives the phase     bench ``fabric_reset``:  pass
+             state of a write, a debug read, either ERROR                            reached at a and OKAY levels from a + 1 to r,  the five phases
+             cycle or the data of a read.                                            and ``hreadyout`` and ``hresp`` are the reset
+                                                                                     registers themselves.
+T10          An address phase sampled at a, where          interface ambiguous       Interface: an address phase sampled from a to  bench ``fabric_reset``:  pass
+             ``hreadyout`` is still high. The interface                              r - 1 is not taken, a transfer that a fabric   an erroneous read whose
+             did not say whether it is taken, and said                               reset meets gets no response, and the master   address phase meets a,
+             that a waiting data phase ends at a, while                              must be reset by the same ``hresetn``.         added by this review;
+             the outputs show high and low from a + 1,                                                                              fails on a copy that
+             which a master outside the reset takes as                                                                              takes it
+             OKAY.
+T11          ``STATUS`` read at r after a fabric reset,    interface incomplete,     Interface: reads at r and r + 1 return         bench ``fabric_reset``:  pass
+             with the sticky parity error set or inside a  status wrong in two reads ``core_in_reset`` and ``parity_error`` as 0    reads at r, r + 1 and
+             long core reset. The fabric reset clears the                            and later reads the core's state, and a        r + 2 and a debug read
+             status synchronizer, so reads at r and r + 1                            request taken at r finds ``core_in_reset`` at  at r in a core reset,
+             return both bits as 0, and a debug read taken                           0 at its start.                                added by this review;
+             at r does not see the core in reset at its                                                                             fails on a copy whose
+             start. The interface said only that a fabric                                                                           synchronizer the reset
+             reset leaves the core alone.                                                                                           leaves alone
+T12          Scan shift. The port registers are on the     interface incomplete      Interface: while ``scan_en`` is 1 the outputs  ``make check-reset``:    pass
+             chains, so the ready and valid outputs,                                 carry chain data, a neighbour that is not      every control output
+             ``hreadyout`` and ``hresp`` toggle with chain                           shifting ignores them, and both resets follow  known after both resets
+             data while ``scan_en`` is 1, also with                                  a shift as at power-up.                        from an unknown state
+             ``rst_n`` low, where the old gates held them.
+             The interface was silent.
+T13          Power-up before any reset edge. Every         interface incomplete      Interface: every output is unknown until the   every bench run: ready   pass
+             register is unknown, and the ready and valid                            first reset of its domain and defined from     and valid compared from
+             outputs are known from a + 1 only. The                                  a + 1, and both resets are asserted from       edge 1 of a reset held
+             interface did not say so.                                               power-up.                                      from power-up;
+                                                                                                                                    ``make check-reset``
+T14          The paced ``fill_ready`` register at 16-byte  none, holds               None needed: the interface gives the same      ``make unit``:           pass
+             windows around a core reset.                                            reset table at both window sizes, and the      ``fill_pipe_tb`` at
+                                                                                     register clears at a and is set at r.          16-byte windows, because
+                                                                                                                                    the top bench runs at 32
 ============ ============================================= ========================= ============================================== ======================== ==========================

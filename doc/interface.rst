@@ -35,12 +35,8 @@ Port          Dir   Description
 ``clk``       in    Core clock, 1.0 GHz.
 ``rst_n``     in    Core reset, active low, synchronous to ``clk``.
 ``test_mode`` in    Test mode. 0 in functional operation. At 1 with
-                    ``scan_en`` at 0 the block works as in functional
-                    operation. Only the core logic's reset moves: it is
-                    in reset exactly at the edges at which ``rst_n`` is
-                    sampled low, because the pin drives it without the
-                    register. The ports behave in a core reset as in
-                    functional operation.
+                    ``scan_en`` at 0 the block works exactly as in
+                    functional operation, core reset included.
 ``scan_en``   in    Scan shift enable. 0 in functional operation.
 ``scan_in``   in    Scan chain inputs, 8 bits.
 ``scan_out``  out   Scan chain outputs, 8 bits. Held low by the RTL until
@@ -137,6 +133,7 @@ their value is undefined until the first transfer after power-up. A data
 output changes only in a cycle in which its valid output is high (for
 ``hrdata``, in the last cycle of a read data phase), or within one cycle
 after a cycle in which the reset of its domain is low. Otherwise it holds.
+The rule does not hold while ``scan_en`` is 1 (see Resets).
 ``scan_out`` carries no function. The RTL holds it low, and in the
 stitched layout it shows the last flop of each chain, so it is not
 checked in functional operation.
@@ -388,9 +385,9 @@ cycles allows. The fabric registers are not changed.
 ``STATUS.parity_error`` is cleared and ``STATUS.core_in_reset`` reads 1
 while the core is in reset, after the synchronizer's delay.
 
-In test mode with ``scan_en`` at 0 the core logic is in reset at the edges
-from ``a`` to ``r - 1`` instead. The ports behave exactly as above, in the
-table and for the redirects.
+Test mode with ``scan_en`` at 0 changes none of this. The core logic is
+in reset from edge ``a + 1`` to edge ``r`` there too, so a transfer taken
+at edge ``a`` is always taken by logic that still runs.
 
 Fabric reset (``hresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,10 +397,17 @@ from ``hresetn``, and edges ``a`` and ``r`` are counted on ``hclk``. In the
 cycle that ends at edge ``a`` the two outputs show what the logic left
 there, for example a wait state or the first cycle of an ERROR response.
 In every cycle that ends at an edge from ``a + 1`` to ``r``, ``hreadyout``
-is high and ``hresp`` low. An address phase sampled at edge ``r`` is taken
-as any other.
+is high and ``hresp`` low. An address phase sampled at an edge from ``a``
+to ``r - 1`` is not taken, and one sampled at edge ``r`` is taken as any
+other.
 
-A data phase still waiting at edge ``a`` ends there without a response.
+A transfer that a fabric reset meets gets no response. A data phase still
+waiting at edge ``a``, and the data phase of an address phase sampled at
+edge ``a``, show ``hreadyout`` high and ``hresp`` low from the cycle that
+ends at edge ``a + 1``, although the block did nothing for them. The
+master must be reset by the same ``hresetn``, so that it does not take
+this as OKAY.
+
 A fabric reset returns ``CTRL`` and ``DBG_SEL`` to their reset values, drops
 a request in flight, and does not touch the core. ``DBG_DATA`` is not
 reset. If enable was 0, the reset sets it to 1, which invalidates all
@@ -412,6 +416,31 @@ made into the core for 16 ``hclk`` cycles, and not before the core has
 withdrawn its acknowledge of any request that was in flight, so a late
 acknowledge from before the reset can never complete a later request. A
 request written in that time waits in its data phase.
+
+The fabric reset also clears the synchronizer that brings
+``STATUS.core_in_reset`` and ``STATUS.parity_error`` to ``hclk``. A
+``STATUS`` read whose address phase is sampled at edge ``r`` or ``r + 1``
+returns both bits as 0, whatever the state of the core, and later reads
+return the core's state again. For the same reason a request whose address
+phase is sampled at edge ``r`` finds ``core_in_reset`` at 0 at its start.
+
+Power-up and scan shift
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No register has a defined value at power-up, so every output is unknown
+until the first reset of its domain. The ready and valid outputs,
+``hreadyout`` and ``hresp`` are defined from the cycle that ends at edge
+``a + 1`` of that reset, as the sections above give them, and the data
+outputs follow Output values outside their valid cycles. Both resets must
+therefore be asserted from power-up until an edge of their clock has
+sampled them low.
+
+While ``scan_en`` is 1 every register shifts, the port registers included,
+so every output carries chain data and none of the rules of this document
+applies. A neighbour that is not itself shifting must ignore the outputs.
+The shifted state also holds the pipelines and the line valid bits, so
+after a shift the block is returned to functional operation as at
+power-up, by a core reset and a fabric reset.
 
 Where requests meet
 -------------------

@@ -166,8 +166,10 @@ Resets
 
 Both resets are synchronous to their own clocks and are asserted and
 released on an edge of that clock. The core registers ``rst_n`` once near
-the pin (``rst_q``) and distributes it. In test mode the pin drives the
-reset directly, so that the reset is controllable during test. Every output
+the pin (``rst_q``) and distributes it, in test mode as well. ``rst_q`` is
+a scan flop, so the reset is controllable during test without a bypass
+from the pin, and a bypass would put the logic into reset one edge before
+the port registers close. Every output
 of the block is driven from a register, and ``rst_n`` reaches register
 inputs only, so the block has no path from an input to an output. The
 ready and valid registers of the fill, fetch and redirect ports also

@@ -59,7 +59,10 @@ module pdec #(
   output logic         hresp
 );
 
-  // core reset, registered once; test mode takes it from the pin
+  // core reset, registered once in both modes: the port registers sample the
+  // pin one edge ahead of the logic, so no port takes a transfer at an edge at
+  // which the logic behind it is in reset. test_mode selects no logic here,
+  // since rst_q is a scan flop and the chains are stitched in the layout.
   logic rst_q;
   logic core_rst;
 
@@ -67,7 +70,7 @@ module pdec #(
     rst_q <= ~rst_n;
   end
 
-  assign core_rst = test_mode ? ~rst_n : rst_q;
+  assign core_rst = rst_q;
 
   // chains are stitched in the layout
   assign scan_out = '0;
