@@ -13,7 +13,7 @@ export SDC_FILE := $(FLOW_SDC)
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place flow-ci equivalence check-floorplan check-floorplan-bad images clean FORCE
-.PHONY: cts route eco final gds views layout layout-images
+.PHONY: cts route eco leakage final gds views layout layout-images
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -24,6 +24,7 @@ flow-ci: place equivalence check-floorplan
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/7_eco.odb
+leakage: $(BUILD)/8_leakage.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib $(BUILD)/views/pdec.lef $(BUILD)/views/pdec.gds
@@ -91,20 +92,29 @@ $(BUILD)/6_route.odb: $(BUILD)/route.sum
 	@cat $(BUILD)/reports/global_route_figures.txt
 	@grep 'GRT-9010\|GRT-9011' $(BUILD)/route.log | tail -2
 
-# repair of the last misses on extracted wires, routed again
+# repair of the last misses on extracted wires, routed again; the stage fails where setup or hold stays under its margin
 $(BUILD)/eco.sum: $(BUILD)/6_route.odb $(SETUP) flow/eco.tcl flow/ports.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/7_eco.odb: $(BUILD)/eco.sum
-	INPUT_DB=$(BUILD)/6_route.odb /usr/bin/time -f 'eco: %e s' $(call layout,flow/eco.tcl,$(BUILD)/eco.log) > /dev/null
+	INPUT_DB=$(BUILD)/6_route.odb /usr/bin/time -f 'eco: %e s' $(call layout,flow/eco.tcl,$(BUILD)/eco.log) > /dev/null \
+	  || { cat $(BUILD)/reports/eco_figures.txt; tail -2 $(BUILD)/eco.log; exit 1; }
 	@cat $(BUILD)/reports/eco_figures.txt
 
+# cells back to a higher threshold voltage where the ECO stage's margins allow
+$(BUILD)/leakage.sum: $(BUILD)/7_eco.odb $(SETUP) flow/leakage.tcl $(SDC_FILES) FORCE
+	$(call inputs_sum)
+
+$(BUILD)/8_leakage.odb: $(BUILD)/leakage.sum
+	INPUT_DB=$(BUILD)/7_eco.odb /usr/bin/time -f 'leakage: %e s' $(call layout,flow/leakage.tcl,$(BUILD)/leakage.log) > /dev/null
+	@cat $(BUILD)/reports/leakage_figures.txt
+
 # final database, DEF, netlist, parasitics and reports
-$(BUILD)/final.sum: $(BUILD)/7_eco.odb $(SETUP) flow/finish.tcl $(SDC_FILES) FORCE
+$(BUILD)/final.sum: $(BUILD)/8_leakage.odb $(SETUP) flow/finish.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
-	INPUT_DB=$(BUILD)/7_eco.odb /usr/bin/time -f 'final: %e s' $(call layout,flow/finish.tcl,$(BUILD)/final.log) > /dev/null
+	INPUT_DB=$(BUILD)/8_leakage.odb /usr/bin/time -f 'final: %e s' $(call layout,flow/finish.tcl,$(BUILD)/final.log) > /dev/null
 	@cat $(BUILD)/reports/final_figures.txt
 
 # make keeps the old dates of these files within a run, so the steps after them depend on final.odb

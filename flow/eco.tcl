@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/ports.tcl
 set_propagated_clock [all_clocks]
-set rules $platform/rcx_patterns.rules
+set rules $extraction_rules
 estimates_from_rules $rules
 
 set reports $build/reports
@@ -13,12 +13,19 @@ remove_fillers
 extract_parasitics -ext_model_file $rules
 write_spef $build/7_eco_before.spef
 read_spef $build/7_eco_before.spef
+
+# port budgets again on the extracted tree, as sign-off reads them: read before any wires, at_mean_arrival
+# picked a reference register on layout_4 that the tree clocks 8 ps later than sign-off's at SS, 6 ps at FF
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set before [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
-# setup and hold repair of what is left, each round routed and extracted again
+# setup and hold repair of what is left, each round routed and extracted again; it aims 2 ps over the
+# margins, since its rounds price most nets roughly and the check below picks the reference register afresh
 set setup_margin 10
 set hold_margin 20
-repair_extracted $setup_margin $hold_margin $rules M7
+set headroom 2
+repair_extracted [expr {$setup_margin + $headroom}] [expr {$hold_margin + $headroom}] $rules M7
 
 # ports whose buffer the repair took out get one again, routed incrementally
 global_route -start_incremental
@@ -38,15 +45,32 @@ global_connect
 check_placement -verbose
 write_db $build/7_eco.odb
 
-# figures on extracted wires after the repair
+# figures on extracted wires after the repair, with the port budgets read as the final stage reads them
 extract_parasitics -ext_model_file $rules
 write_spef $build/7_eco.spef
 read_spef $build/7_eco.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set setup_left [expr {$setup_wns - $setup_margin}]
+set hold_left [expr {$hold_wns - $hold_margin}]
+set closed [expr {$setup_left >= 0 && $hold_left >= 0}]
 set figures [open $reports/eco_figures.txt w]
 puts $figures "before setup_wns_ps [lindex $before 0] setup_tns_ps [lindex $before 1] hold_wns_ps [lindex $before 2]"
-puts $figures "after setup_wns_ps [sta::worst_slack -max] setup_tns_ps [sta::total_negative_slack -max] hold_wns_ps [sta::worst_slack -min]"
+puts $figures "after setup_wns_ps $setup_wns setup_tns_ps [sta::total_negative_slack -max] hold_wns_ps $hold_wns"
+puts $figures "margins setup_margin_ps $setup_margin hold_margin_ps $hold_margin"
+puts $figures [format "closed %s setup_over_margin_ps %.2f hold_over_margin_ps %.2f" [expr {$closed ? "yes" : "no"}] $setup_left $hold_left]
 puts $figures "router_markers $markers"
 close $figures
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# the stage fails, and its database is deleted, where the repair left setup or hold under its margin
+if {!$closed} {
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/eco_open_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/eco_open_hold.rpt
+  error [format "eco: setup %.2f ps against a margin of %s, hold %.2f ps against %s; see eco_open_setup.rpt and eco_open_hold.rpt" \
+    $setup_wns $setup_margin $hold_wns $hold_margin]
+}

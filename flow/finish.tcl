@@ -1,17 +1,16 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
-set rules $platform/rcx_patterns.rules
+set rules $extraction_rules
 
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# final database, DEF, netlist and constraints, written before extraction drops the router's patches
+# final database, DEF and netlist, written before extraction drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER*} $build/final.v
-write_sdc $build/final.sdc
 
 # placement, wiring and router checks
 check_placement -verbose
@@ -22,6 +21,11 @@ set markers [route_markers $reports/final_drc.rpt]
 extract_parasitics -ext_model_file $rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+
+# port budgets again on the extracted tree, as sign-off reads them, and the constraints as they then stand
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+write_sdc $build/final.sdc
 
 # every endpoint timed and every register clocked
 check_setup -verbose > $reports/final_check_setup.rpt

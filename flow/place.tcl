@@ -30,12 +30,12 @@ estimate_parasitics -placement
 set before_repair [list [sta::worst_slack -max] [sta::total_negative_slack -max]]
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/place_setup_before_repair.rpt
 
-# setup repair before the tree, as a placement optimization: the in-to-out path from
-# rst_n at the north edge's centre to fill_ready at the west edge's middle is a long
-# wire that the plan's pin positions set, and it wants sized repeaters, not the slew
-# buffers of the electrical repair
-repair_timing -setup
-detailed_placement
+# setup repair only where the placement misses; with ideal clocks a repair of met
+# paths only moves cells to faster Vt, and the clock tree stage repairs what the tree costs
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup
+  detailed_placement
+}
 
 # supplies of the cells added since the floorplan
 global_connect

@@ -38,6 +38,33 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # clock nets are estimated on M5, since the platform's average is 2.7 times its resistance
 set_wire_rc -clock -layer M5
 
+# the extraction corner is set to sign-off's: the router's extractor takes via resistance from these
+# values, not from the technology LEF, which has none, so they repeat sign-off's for every cut layer
+foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+}
+
+# extraction rules with each layer's capacitance scaled to what sign-off's extractor reads from the same
+# rules: on layout_4 the router's extractor read M2 16 % higher per um, M3 6, M4 5 and M5 7 % higher,
+# M6 the same and M7 6 % lower, which alone cost the worst register paths 5 to 15 ps of setup
+set rules_scale {2 0.864 3 0.942 4 0.954 5 0.932 6 1.0 7 1.066}
+set extraction_rules $build/rcx_patterns_signoff.rules
+set source_channel [open $platform/rcx_patterns.rules]
+set rules_channel [open $extraction_rules.new w]
+set scale 1.0
+while {[gets $source_channel line] >= 0} {
+  if {[regexp {^Metal (\d+) (\w+)} $line -> layer table]} {
+    set scale [expr {$table ne "RESOVER" && [dict exists $rules_scale $layer] ? [dict get $rules_scale $layer] : 1.0}]
+  } elseif {$scale != 1.0 && [llength $line] == 4 && [string is double -strict [lindex $line 1]]} {
+    lassign $line distance coupling fringe resistance
+    set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance]
+  }
+  puts $rules_channel $line
+}
+close $source_channel
+close $rules_channel
+file rename -force $extraction_rules.new $extraction_rules
+
 # signals and clocks stay below M8, which with M9 carries the grid only
 set signal_layers M2-M7
 set clock_layers M4-M7
