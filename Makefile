@@ -356,6 +356,7 @@ check-scan-bad: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 signoff: layout
 	$(MAKE) check-floorplan check-reset check-reset-ports
 	$(MAKE) check-stations check-layout check-scan LAYOUT_STAGE=routed
+	$(MAKE) check-views check-views-bad
 	signoff run $(SIGNOFF_CONFIG)
 
 # unit benches, each at both window sizes where it has them

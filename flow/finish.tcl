@@ -34,6 +34,10 @@ check_setup -verbose > $reports/final_check_setup.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+
+# paths from any input straight to an output, which the port budgets would have to share; there must be none
+set through_paths [find_timing_paths -from [all_inputs] -to [all_outputs] -unconstrained -group_path_count 100 -endpoint_path_count 1]
+report_checks -from [all_inputs] -to [all_outputs] -unconstrained -group_path_count 100 -endpoint_path_count 1 > $reports/final_in_to_out.rpt
 report_clock_skew -corner slow > $reports/final_skew.rpt
 report_clock_skew -hold -corner fast >> $reports/final_skew.rpt
 report_clock_latency -corner slow > $reports/final_latency.rpt
@@ -104,6 +108,7 @@ puts $figures [format "cell_area_um2 %.1f" $area]
 puts $figures [format "utilization_pct %.1f" $utilization]
 puts $figures "router_markers $markers"
 puts $figures "wiring_faults $faults"
+puts $figures "input_to_output_paths [llength $through_paths]"
 close $figures
 report_design_area
 report_worst_slack -max
