@@ -195,6 +195,15 @@ VIEWS_COMMITTED := views
 views-commit: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib
 	cp $^ $(VIEWS_COMMITTED)/
 
+# tables of the integration notes from a sign-off run and the build it signed off, named by RUN and COMMIT,
+# for example RUN='signoff_5, layout_5' COMMIT=1234567; NO_SPARES=1 for a layout without the spare-cell stage
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+.PHONY: integration-figures
+integration-figures:
+	@if [ -z '$(RUN)' ] || [ -z '$(COMMIT)' ]; then echo 'integration-figures: give RUN and COMMIT'; exit 1; fi
+	python3 scripts/integration_figures.py --run '$(RUN)' --commit '$(COMMIT)' --signoff $(SIGNOFF_OUT) --build $(BUILD) \
+	  $(if $(NO_SPARES),--no-spares) --out doc/integration_figures.rst
+
 # equivalence of the placed netlist and the RTL
 $(BUILD)/equivalence.sum: $(BUILD)/4_place.v $(RTL_FILES) $(TOOL_FILES) FORCE
 	$(call inputs_sum,$(RTL_FILES))

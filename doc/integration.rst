@@ -1,0 +1,392 @@
+Integration notes
+=================
+
+``pdec`` is placed in the core as a hard block of 280.044 x 126.36 um, built
+flat in ASAP7 with 16 SRAM macros. It runs on the core clock ``clk`` at
+1.0 GHz and on the fabric clock ``hclk`` at 400 MHz, which are asynchronous
+to each other. The core places the block from its abstract and times it
+with its Liberty models at SS and FF, which are committed in ``views/``. The
+behaviour at the ports is given in the Interface document and the structure
+behind it in the Specification.
+
+The figures that depend on the layout are generated from a sign-off run and
+the build that it signed off, by ``make integration-figures RUN=... COMMIT=...``
+(``scripts/integration_figures.py``), and each generated table names its
+run. The script writes nothing and stops with a message when a report or a
+figure that it needs is missing or cannot be read, or when the build's
+routed DEF is not the one that the sign-off run read.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures run
+   :end-before: .. figures end
+
+Outline and pins
+----------------
+
+The block's origin is the lower-left corner of its die. The standard-cell
+rows and the macros lie in the core area, 1.08 um inside the die on all
+sides, and the rows stop at the keep-out.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures outline
+   :end-before: .. figures end
+
+Signal pins stand on the west, east and north edges, on M4 and M6 on the
+west and east edges and on M5 and M7 on the north edge. The south edge has
+no pins. Pins on one layer are at least 0.4 um apart. The table gives the
+edge and layers of each interface and the span of its pin centres along the
+edge. Within a span the bits follow no bit order, because the pin placer
+orders them for the routes inside the block, so the core must take each
+bit to the rectangle that the abstract gives it. The supply pins are given
+in Power.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures pins
+   :end-before: .. figures end
+
+Keep-out
+--------
+
+The keep-out for the core's process monitor and thermal sensor is the
+15 x 15 um box of the outline table. It is centred at two thirds of the
+core width and at mid-height, in the central channel between the north and
+south macros of bank 2's eastern column, about 12.5 um from each. In the
+layout the box has a placement blockage and routing blockages on M1 to M3.
+The rows beside it stop at its west and east edges with endcaps, and no
+cell, bus station or repeater stands in it. The east-west buses pass it in
+the lanes between it and the macros and cross it on M4 to M7, and the spare
+cells keep 3 um clear of it.
+
+The abstract closes every layer that the block uses over the whole outline,
+except M1 to M3 and the threshold-voltage implant layers inside the box,
+whose obstructions end exactly at its edges.
+
+============= ============================================== ===============
+Layer         What the block has over the box                Abstract
+============= ============================================== ===============
+M1, M2        Nothing. The rails of the rows beside it stop  open
+              0.018 um outside its west and east edges.
+M3            Nothing.                                       open
+M4            Signal wires of the buses that cross it.       closed
+M5            Signal wires, and VDD and VSS straps.          closed
+M6            Signal wires, and VDD and VSS straps.          closed
+M7            Signal wires, and a VSS and a VDD strap.       closed
+M8            VDD and VSS straps, no signal.                 closed
+M9            VDD and VSS straps, no signal.                 closed, supply
+                                                             pins
+============= ============================================== ===============
+
+The strap coordinates and the count of signal shapes on each layer are
+given in the Hand-off views document, Abstract. Each build records them
+for its layout in ``build/pdec/reports/views_keepout.txt``.
+
+The kit's technology LEF has no OVERLAP layer, so the abstract is a plain
+rectangle and cannot mark the box as a hole for placement. The core places
+the sensor over the block instance and must accept that overlap in its
+placement check. The sensor's shapes on M1 to M3 keep the layers' spacing
+from the box edges, as they would from any obstruction.
+
+The block offers no route out of the box. M4 and above are closed in the
+abstract, so neither the sensor's signals nor its supplies can leave
+through the block. The routed layout has room between the bus wires on M4
+to M7 and between the straps on M8 and M9, but the router is free to take
+it in any later layout, so nothing there is reserved. These points are open
+for the core:
+
+* Signals. A route needs the block to reserve a lane on M4 to M7 from the
+  box to an edge, with routing blockages in the layout and pins for the
+  sensor's nets in the abstract. The number of nets and the edge are for
+  the core to give.
+* Supplies. The block's VDD and VSS straps on M5 to M9 pass over the box,
+  but the abstract gives no access to them there. A sensor that takes the
+  block's supplies needs pins or via landings defined over the box, and a
+  sensor with separate supplies needs a route as its signals do.
+* Placement. The overlap of the sensor and the block instance must be
+  waived in the core's placement check.
+
+Clocks
+------
+
+Each clock has a separate tree in the block, built from its pin and balanced
+across the full width, because the port registers on the west and east
+edges must lie close to the mean arrival. The macro clock pins hang on the
+register tree behind their per-macro clock gates. The table gives the
+insertion delay from each clock pin to the block's registers as the mean,
+earliest and latest arrival over all of them, and the skew of the port
+registers (those on a path to or from a port) against the mean, with
+sign-off's limit.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures clocks
+   :end-before: .. figures end
+
+The port budgets count from the mean arrival at the registers, not from the
+pin, so the core balances against the mean insertion delay of each clock. A
+core register that exchanges data with a port of ``pdec`` must see its clock
+edge when the edge reaches the block's clock pin plus that mean, at each
+corner. The Liberty models carry the tree as a minimum and a
+maximum clock tree path from each clock pin, so a timing run of the core
+with the models sees the block's insertion delay, and a tree builder that
+reads those arcs can balance against them directly.
+
+The block was signed off with the clock uncertainty and derates of the
+timing environment table in Port timing. Jitter and the residual skew of
+the core's clock distribution at the block's pins are covered only up to
+that uncertainty.
+
+Port timing
+-----------
+
+Each port is timed against the clock of its interface. The outside delay
+is the share of the period that the core takes outside the block, counted
+from the mean clock arrival at the block's registers. For an input it is
+the latest time after that arrival at which the core may change the pin.
+For an output it is the time that the core's path from the pin to its
+register may take. The minimum outside delay is 0 ps on all ports. On an
+input, the block meets hold when the core changes the pin no earlier than
+the mean arrival. On an output, the block changes the pin no earlier than
+the mean arrival, and the core's path from the pin must cover the hold
+time of the core's register.
+
+Each input was timed with the driver and each output with the load of the
+environment table, which are sign-off's port settings. A core that drives a
+pin more weakly or loads it more must time that pin again with the Liberty
+models. In functional mode ``test_mode`` and ``scan_en`` are held at 0, and
+the scan ports take a fifth of their clock's period. In shift mode each
+port takes a fifth of the shift period (see Scan).
+
+.. include:: integration_figures.rst
+   :start-after: .. figures summary
+   :end-before: .. figures end
+
+.. include:: integration_figures.rst
+   :start-after: .. figures ports
+   :end-before: .. figures end
+
+Sign-off lists the worst path to each endpoint. The figure of an output is
+therefore the worst path to it. The figure of an input is the worst among
+the endpoints whose worst path starts at one of the interface's inputs, so
+an input path that is better than another path to the same register does
+not show. The last column shows where the worst path runs straight from an
+input to an output.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures environment
+   :end-before: .. figures end
+
+Resets
+------
+
+``rst_n`` (core) and ``hresetn`` (fabric) are active low and synchronous to
+their own clocks. All flops of the block have a synchronous reset, because
+the kit's scan flops have no asynchronous reset, so each clock must run
+while its reset is low. ``rst_n`` comes from the core's reset controller
+beside the north edge, so its outside delay is shorter than that of the
+data inputs (port timing table). ``hresetn`` is timed with the AHB-Lite
+inputs.
+
+The two resets are independent and may be applied in either order. A core
+reset leaves the fabric registers as they are, and a fabric reset does not
+touch the core. At power-up both must be applied, because the pipelines,
+line valid bits and port registers of the core and the control registers of
+the fabric are set only by their resets. The SRAMs are never cleared. Their
+power-up contents cannot reach a port, because a core reset clears all
+line valid bits. A register write that needs the core ends with ERROR when
+the fabric sees the core in reset (``STATUS.core_in_reset``).
+
+The ready and valid outputs in the cycles around a core reset, the
+redirects that it loses, and the AHB-Lite outputs around a fabric reset are
+given in the Interface document, Resets. With ``test_mode`` at 1 and
+``scan_en`` at 0, ``rst_n`` drives the core logic's reset directly instead
+of through its register, so the core logic is in reset at the edges from
+``a`` to ``r - 1`` instead of ``a + 1`` to ``r`` (edges as named in the
+Interface document, Conventions). The ports behave as in functional
+operation.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, which also feeds the macros.
+Both are pins of the abstract on the block's M9 straps, which run
+north-south over the full height. Below them the grid has M1 and M2 rails,
+M5 and M6 straps, M7 straps that join M6 to M8, and an M8 and M9 mesh.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures supplies
+   :end-before: .. figures end
+
+The core's bumps feed the M9 straps on a 50 um lattice for each rail, with
+VSS offset by 25 um in x and y, each feed point on its rail's nearest
+strap. Sign-off holds the supplies ideal at these points in the drop
+analysis, so the core's bump plan must feed the block at the same points,
+or the drop must be analysed again.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures feeds
+   :end-before: .. figures end
+
+Power is sign-off's figure at TT on the bench's ``workload`` run, with
+switching activity from a simulation without cell delays, so glitch power
+is left out. The macro view gives only part of a macro's power, so sign-off
+adds 1.5 mW for each macro, its power at the full read rate, to the power
+and to the drop analysis.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures power
+   :end-before: .. figures end
+
+The IR drop is static, with each instance drawing its workload power and
+each macro the added power on top. Each rail is held to its own limit.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures drop
+   :end-before: .. figures end
+
+Scan
+----
+
+The block has full scan in eight chains, seven on ``clk`` and one on
+``hclk``, and no chain mixes the clocks. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by location after
+global placement. The ``clk`` flops are cut into seven strips of equal count
+from west to east, and each chain runs through bands of rows 5 um high,
+alternately west to east and back. No chain ends on the first stage of a
+synchronizer. The macros are not scanned. The build writes the length and
+the first and last flop of each chain to ``build/pdec/scan_chains.txt``,
+and the order of each chain is in the netlist, ``build/pdec/views/pdec.v``.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures chains
+   :end-before: .. figures end
+
+The shift mode times both clocks at a 10 ns period, so the chains shift at
+up to 100 MHz, with ``test_mode`` and ``scan_en`` at 1, each port at a fifth
+of the period, and the uncertainty of functional mode. The shift itself is
+simulated on the stitched netlist by ``make check-scan``.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures shift
+   :end-before: .. figures end
+
+Every clock gate of the block is the kit's integrated clock gate with its
+test enable on ``scan_en``. ``test_mode`` does not act on the clock gates.
+
+============= ============= ==================================================
+``test_mode`` ``scan_en``   Effect
+============= ============= ==================================================
+0             0             Functional operation. Both must be 0 there.
+1             0             Capture. Each clock gate follows its functional
+                            enable, and ``rst_n`` drives the core logic's
+                            reset directly (see Resets).
+1             1             Shift. Each clock gate passes its clock whatever
+                            its functional enable, and the SRAM chip enables
+                            are held off, so the macros neither read nor
+                            write.
+============= ============= ==================================================
+
+``scan_out`` carries no function in functional operation.
+
+Control registers
+-----------------
+
+The AHB-Lite slave on ``hclk`` decodes ``haddr[11:0]``, so the core's
+decoder gives it a 4 KB window through ``hsel``. It holds five 32-bit
+registers from offset 0x000 to 0x010, takes word accesses only, and answers
+any other access or address with a two-cycle ERROR. It has no burst, lock or
+protection input, and ``hready`` is the bus's ready, driven independently
+of ``hreadyout``. ``CTRL.enable`` resets to 1, so the block works after its
+resets with no register write. The register map, the access rules and the
+requests that a write makes into the core are given in the Interface
+document, Control registers.
+
+Views
+-----
+
+The views are built from the final layout into ``build/pdec/views/`` by
+``make views``, which ``make signoff`` runs as part of the layout. ``make
+check-views`` holds the abstract and both models to the rules of the
+Hand-off views document, and ``make views-commit`` copies the abstract and
+the models into ``views/``. Sign-off compares the committed files with those
+of the build, so they are never edited by hand. The netlist,
+parasitics, constraints and GDS are built in the same folder and are not
+committed.
+
+=============== ======================================================= =========
+File            Content                                                 Committed
+=============== ======================================================= =========
+``pdec.lef``    Abstract with the signal pins, VDD and VSS on the M9    yes
+                straps, obstructions, and the keep-out open on M1 to M3
+``pdec_ss.lib`` Timing model at SS, 0.63 V and 100 C                    yes
+``pdec_ff.lib`` Timing model at FF                                      yes
+``pdec.v``      Netlist of the final layout, chains stitched            no
+``pdec.spef``   Parasitics of the final layout                          no
+``pdec.sdc``    Constraints of the final layout                         no
+``pdec.gds``    Layout with the cells' layouts merged in. The macros    no
+                are empty, because the kit's fakeram has an abstract
+                only.
+=============== ======================================================= =========
+
+Spare cells
+-----------
+
+The placement adds clusters of spare cells for metal-only changes, after
+the scan chains are stitched, so no spare flop is in a chain. The clusters
+stand on a lattice of about 22 um over the regions that hold logic (west
+region, east region, central channel, and one cluster in each half of each
+pin channel), 3 um clear of the keep-out and of the bus stations. All
+clusters hold the same cells, with every input on one of its tie cells. The
+spare flops are clocked by ``clk``, so that a change needs no new clock
+branch. All spare cells are fixed in place, and all but the flops are kept
+out of timing repair. The build lists each spare cell with its position
+and region in ``build/pdec/reports/spares.txt``.
+
+================ ========================== ======================================
+Cell             Master                     Inputs
+================ ========================== ======================================
+two inverters    ``INVx2_ASAP7_75t_R``      tie low
+buffer           ``BUFx2_ASAP7_75t_R``      tie low
+NAND2            ``NAND2x1_ASAP7_75t_R``    tie high
+NOR2             ``NOR2x1_ASAP7_75t_R``     tie low
+AOI21            ``AOI21x1_ASAP7_75t_R``    tie high
+OAI21            ``OAI21x1_ASAP7_75t_R``    tie low
+multiplexer      ``AO22x1_ASAP7_75t_R``     tie low. The kit has no multiplexer
+                                            cell, so the AO22 serves with one of
+                                            the inverters on its select.
+flop             ``SDFHx1_ASAP7_75t_R``     tie low, clock on ``clk``
+tie low and high ``TIELOx1_ASAP7_75t_R``,   none
+                 ``TIEHIx1_ASAP7_75t_R``
+================ ========================== ======================================
+
+.. include:: integration_figures.rst
+   :start-after: .. figures masters
+   :end-before: .. figures end
+
+.. include:: integration_figures.rst
+   :start-after: .. figures spares
+   :end-before: .. figures end
+
+Known limits
+------------
+
+The SRAM macro has a typical view only. Each figure on a path through a
+macro is therefore an estimate, with twice the cells' derate on the macro,
+and so are the macros' share of the power and the IR drop, which rest on
+the power added for each macro.
+
+The DRC deck checks the windows that it draws from the die, and a run
+draws only part of them. Windows that no run drew were not checked. The
+markers of the rules that the kit's stock blocks break too are not judged.
+
+.. include:: integration_figures.rst
+   :start-after: .. figures limits
+   :end-before: .. figures end
+
+The kit's extraction rules hold a single model, so both Liberty models are
+timed with the nominal parasitics of the final layout. Estimated on
+layout_4 with the parasitics scaled by 0.9 and 1.1, the SS model can be
+optimistic for setup by up to 40 ps on the outputs and 34 ps on the inputs,
+and the FF model for hold by up to 21 ps on the outputs (Hand-off views,
+Timing models). The core's margins must cover these figures until the kit
+provides corner rules. Path exceptions given with ``-through`` or ``-to``
+are not carried into the models, so a model can be tighter than
+sign-off's timing of the block.
