@@ -60,6 +60,12 @@ what = "unread_input"
 names = ["htrans[0]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no register is wider than 12 bits, and htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which a slave without bursts treats alike"
 
+# the plan's test-mode port, which no logic reads since the core reset is registered in both modes
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the core reset comes from rst_q in test mode too, so that no port takes a transfer at an edge at which the logic behind it is in reset; rst_q is a scan flop, so the reset stays controllable in test without a bypass from the pin, and the port stays for the core's test controller and the shift mode's constraints"
+
 # scan chains are stitched after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
