@@ -21,8 +21,10 @@ set_propagated_clock [all_clocks]
 set before [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # setup and hold repair of what is left, each round routed and extracted again; it aims 2 ps over the
-# margins, since its rounds price most nets roughly and the check below picks the reference register afresh
-set setup_margin 10
+# margins, since its rounds price most nets roughly and the check below picks the reference register afresh;
+# the leakage stage spends setup down to the same margin, and sign-off read the worst path 4 ps below this
+# view after a 10 ps margin, so setup keeps 20 ps
+set setup_margin 20
 set hold_margin 20
 set headroom 2
 repair_extracted [expr {$setup_margin + $headroom}] [expr {$hold_margin + $headroom}] $rules M7
