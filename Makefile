@@ -66,7 +66,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.sum
 	INPUT_DB=$(BUILD)/2_floorplan.odb /usr/bin/time -f 'pdn: %e s' $(call layout,flow/pdn.tcl,$(BUILD)/pdn.log) > /dev/null
 
 # global placement, scan stitching and the netlist written from it
-$(BUILD)/place.sum: $(BUILD)/3_pdn.odb $(SETUP) flow/place.tcl flow/stations.tcl flow/scan_stitch.tcl $(SDC_FILES) FORCE
+$(BUILD)/place.sum: $(BUILD)/3_pdn.odb $(SETUP) flow/place.tcl flow/stations.tcl flow/scan_stitch.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/4_place.odb: $(BUILD)/place.sum

@@ -77,9 +77,11 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
   lappend drops $net [format %.2f [expr {100.0 * $worst / $supply}]]
 }
 
-# cell count and area without fillers and taps, and the utilization of the core with taps and macros
+# cell count and area without fillers, taps and spare cells, and the utilization of the core with taps and macros
 set cells 0
 set area 0.0
+set spares 0
+set spare_area 0.0
 set used 0.0
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
@@ -88,6 +90,11 @@ foreach inst [$block getInsts] {
   set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set used [expr {$used + $size}]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $size}]
+    continue
+  }
   incr cells
   set area [expr {$area + $size}]
 }
@@ -105,6 +112,8 @@ puts $figures "macro_hold_wns_fast_ps [lindex $macro_hold 1]"
 foreach {net drop} $drops { puts $figures "ir_drop_${net}_pct $drop" }
 puts $figures "cells $cells"
 puts $figures [format "cell_area_um2 %.1f" $area]
+puts $figures "spare_cells $spares"
+puts $figures [format "spare_area_um2 %.1f" $spare_area]
 puts $figures [format "utilization_pct %.1f" $utilization]
 puts $figures "router_markers $markers"
 puts $figures "wiring_faults $faults"

@@ -37,6 +37,7 @@ if {[sta::worst_slack -max] < 0} {
   detailed_placement
 }
 
+source flow/spares.tcl
 # supplies of the cells added since the floorplan
 global_connect
 check_placement -verbose

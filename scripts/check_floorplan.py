@@ -17,6 +17,7 @@ ASPECT = 2.2
 ASPECT_TOLERANCE = 0.1
 KEEPOUT_SIZE = 15.0
 PIN_CHANNEL = (6.0, 10.0)
+SPARE_PREFIX = "spare_"
 FLUSH_TOLERANCE = 0.01
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
@@ -330,9 +331,12 @@ def main():
     report.check(all(design["special_layers"].get(net, set()) & SUPPLY_ONLY_LAYERS for net in ("VDD", "VSS")),
                  "VDD and VSS have straps on M8 and M9")
 
-    # scan chains
-    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    # scan chains, which leave out the spare flops
+    spares = {name for name in design["components"] if name.startswith(SPARE_PREFIX)}
+    spare_flops = {name for name in spares if design["components"][name]["master"].startswith(("SDF", "DFF"))}
+    flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF") and name not in spares}
     plain = {name for name, c in design["components"].items() if re.match(r"DFF[HL]QN", c["master"])}
+    print(f"info  {len(spares)} spare cells, {len(spare_flops)} of them flops, counted apart from the function's cells")
     report.check(flops and not plain, f"every flop is a scan flop ({len(flops)} scan, {len(plain)} plain)")
     if not args.chains or not os.path.exists(args.chains):
         report.not_checked("scan chains: they are not stitched yet")

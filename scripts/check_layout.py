@@ -8,7 +8,7 @@ import re
 import sys
 from collections import defaultdict
 
-from check_floorplan import EDGE_GROUPS, EDGE_LAYERS, UTILIZATION, UTILIZATION_TOLERANCE, Report, overlaps, unescape
+from check_floorplan import EDGE_GROUPS, EDGE_LAYERS, SPARE_PREFIX, UTILIZATION, UTILIZATION_TOLERANCE, Report, overlaps, unescape
 
 SLVT_SHARE_MAX = 0.28
 KEEPOUT_LAYERS = {"M1", "M2", "M3"}
@@ -206,15 +206,19 @@ def main():
     core = settings["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    # threshold voltage mix of the standard cells
+    # threshold voltage mix of the standard cells, with the spare cells counted apart
     counts = defaultdict(int)
     unknown = []
+    spares = 0
     for name, component in layout["components"].items():
         master = masters.get(component["master"])
         if master is None:
             unknown.append(component["master"])
             continue
         if master["class"].startswith("BLOCK") or master["class"] in PHYSICAL_CLASSES:
+            continue
+        if name.startswith(SPARE_PREFIX):
+            spares += 1
             continue
         match = VT_SUFFIX.search(component["master"])
         counts[match.group(1) if match else "other"] += 1
@@ -224,7 +228,7 @@ def main():
     share = counts["SL"] / cells if cells else 1.0
     report.check(share <= SLVT_SHARE_MAX, f"SLVT share {100 * share:.1f}% of {cells} cells (at most {100 * SLVT_SHARE_MAX:.0f}%)")
     figures.update(standard_cells=cells, slvt_cells=counts["SL"], lvt_cells=counts["L"], rvt_cells=counts["R"],
-                   slvt_share_pct=round(100 * share, 2))
+                   slvt_share_pct=round(100 * share, 2), spare_cells=spares)
 
     # keep-out: no cell, and no wire or via on M1 to M3
     keepout = tuple(round(value * dbu) for value in settings["keepout"])
