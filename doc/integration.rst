@@ -197,11 +197,10 @@ the fabric sees the core in reset (``STATUS.core_in_reset``).
 The ready and valid outputs in the cycles around a core reset, the
 redirects that it loses, and the AHB-Lite outputs around a fabric reset are
 given in the Interface document, Resets. With ``test_mode`` at 1 and
-``scan_en`` at 0, ``rst_n`` drives the core logic's reset directly instead
-of through its register, so the core logic is in reset at the edges from
-``a`` to ``r - 1`` instead of ``a + 1`` to ``r`` (edges as named in the
-Interface document, Conventions). The ports behave as in functional
-operation.
+``scan_en`` at 0 the core reset works exactly as in functional operation,
+through its register (``rst_q``, a scan flop), so no port takes a transfer
+at an edge at which the logic behind it is in reset. No logic of the block
+reads ``test_mode``.
 
 Power
 -----
@@ -276,8 +275,8 @@ test enable on ``scan_en``. ``test_mode`` does not act on the clock gates.
 ============= ============= ==================================================
 0             0             Functional operation. Both must be 0 there.
 1             0             Capture. Each clock gate follows its functional
-                            enable, and ``rst_n`` drives the core logic's
-                            reset directly (see Resets).
+                            enable, and the core reset comes through its
+                            register as in functional operation.
 1             1             Shift. Each clock gate passes its clock whatever
                             its functional enable, and the SRAM chip enables
                             are held off, so the macros neither read nor
@@ -334,9 +333,12 @@ the scan chains are stitched, so no spare flop is in a chain. The clusters
 stand on a lattice of about 22 um over the regions that hold logic (west
 region, east region, central channel, and one cluster in each half of each
 pin channel), 3 um clear of the keep-out and of the bus stations. All
-clusters hold the same cells, with every input on one of its tie cells. The
-spare flops are clocked by ``clk``, so that a change needs no new clock
-branch. All spare cells are fixed in place, and all but the flops are kept
+clusters hold the same cells, with every input on one of its tie cells. Each
+spare flop takes the gated clock of the nearest function flop, because a
+tied clock pin would leave an unclocked register and a flop on ``clk``
+itself would become a sink at the root of the tree. A change that needs a
+free-running clock therefore rewires the flop's clock pin as well. All
+spare cells are fixed in place, and all but the flops are kept
 out of timing repair. The build lists each spare cell with its position
 and region in ``build/pdec/reports/spares.txt``.
 

@@ -1,21 +1,36 @@
-run,stage,rtl,cells,cell_area_um2,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,router_markers,signoff_setup_ps,signoff_hold_ps,result
-layout_1,place,5e10b16 working tree (48326 synthesized),,,2.2,0.0,-9.8,,,,,
-layout_1,cts,5e10b16 working tree (48326 synthesized),,,-9.1,-9.1,20.0,,,,,
-layout_1,global_route,5e10b16 working tree (48326 synthesized),,,-2.2,-2.2,19.2,4 over derated (0 over tracks),,,,
-layout_1,final,5e10b16 working tree (48326 synthesized),61544,8573.8,12.5,0.0,20.6,4 over derated (0 over tracks),0,33.8,20.1,slack and clocks pass; electrical fails on hsize[0] and hsize[2] without a port buffer
-layout_2,place,345bb15 (47434 synthesized),,,-79.5,-206.1,-9.8,,,,,
-layout_2,cts,345bb15 (47434 synthesized),,,-69.1,-69.1,18.7,,,,,
-layout_2,global_route,345bb15 (47434 synthesized),,,-13.6,-15.2,18.9,10 over derated (0 over tracks),,,,
-layout_2,final,345bb15 (47434 synthesized),62459,8710.9,-1.2,-1.2,20.4,10 over derated (0 over tracks),0,34.1,19.6,slack electrical clocks placement grid macros routing drc (76 of 377 windows) and lvs pass; power and ir not run
-layout_3,place,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-144.2,-377.0,-8.3,,,,,
-layout_3,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-51.7,-51.7,19.9,,,,,
-layout_3,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-15.4,-24.7,19.3,25 over derated (0 over tracks),,,,
-layout_3,final,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,2.2,0.0,20.0,25 over derated (0 over tracks),0,34.2,11.5,full sign-off: 27 checks pass; mutants and record fail (see signoff_1)
-layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,SIGNOFF PASS at 13ec588 (see signoff_2)
-layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,SIGNOFF PASS at c044c93 with the record compared (see signoff_3)
-layout_4,place,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-5.3,-5.3,-8.3,,,,,before that repair -144.2 / -377.0 (see layout_4)
-layout_4,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-57.2,-57.2,20.0,,,,,
-layout_4,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-23.9,-29.9,16.0,11 over derated (0 over tracks),,,,
-layout_4,final,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,-3.8,-3.8,20.1,11 over derated (0 over tracks),0,30.9,13.7,
-layout_4,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,,,,,0,30.9,13.7,SIGNOFF PASS at 704837b with the record compared (see signoff_4)
-layout_4,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,,,,,0,30.9,13.7,SIGNOFF PASS at 8745586 with the record compared (see signoff_4)
+run,stage,rtl,cells,cell_area_um2,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,router_markers,signoff_setup_ps,signoff_hold_ps,spare_cells,slvt_share_pct,signoff_leakage_mw,result
+layout_1,place,5e10b16 working tree (48326 synthesized),,,2.2,0.0,-9.8,,,,,,,,
+layout_1,cts,5e10b16 working tree (48326 synthesized),,,-9.1,-9.1,20.0,,,,,,,,
+layout_1,global_route,5e10b16 working tree (48326 synthesized),,,-2.2,-2.2,19.2,4 over derated (0 over tracks),,,,,,,
+layout_1,final,5e10b16 working tree (48326 synthesized),61544,8573.8,12.5,0.0,20.6,4 over derated (0 over tracks),0,33.8,20.1,,,,slack and clocks pass; electrical fails on hsize[0] and hsize[2] without a port buffer
+layout_2,place,345bb15 (47434 synthesized),,,-79.5,-206.1,-9.8,,,,,,,,
+layout_2,cts,345bb15 (47434 synthesized),,,-69.1,-69.1,18.7,,,,,,,,
+layout_2,global_route,345bb15 (47434 synthesized),,,-13.6,-15.2,18.9,10 over derated (0 over tracks),,,,,,,
+layout_2,final,345bb15 (47434 synthesized),62459,8710.9,-1.2,-1.2,20.4,10 over derated (0 over tracks),0,34.1,19.6,,,,slack electrical clocks placement grid macros routing drc (76 of 377 windows) and lvs pass; power and ir not run
+layout_3,place,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-144.2,-377.0,-8.3,,,,,,,,
+layout_3,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-51.7,-51.7,19.9,,,,,,,,
+layout_3,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87),,,-15.4,-24.7,19.3,25 over derated (0 over tracks),,,,,,,
+layout_3,final,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,2.2,0.0,20.0,25 over derated (0 over tracks),0,34.2,11.5,,,,full sign-off: 27 checks pass; mutants and record fail (see signoff_1)
+layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,,,,SIGNOFF PASS at 13ec588 (see signoff_2)
+layout_3,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87),62120,8662.0,,,,,0,34.2,11.5,,,,SIGNOFF PASS at c044c93 with the record compared (see signoff_3)
+layout_4,place,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-5.3,-5.3,-8.3,,,,,,,,before that repair -144.2 / -377.0 (see layout_4)
+layout_4,cts,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-57.2,-57.2,20.0,,,,,,,,
+layout_4,global_route,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),,,-23.9,-29.9,16.0,11 over derated (0 over tracks),,,,,,,
+layout_4,final,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,-3.8,-3.8,20.1,11 over derated (0 over tracks),0,30.9,13.7,,,,
+layout_4,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,,,,,0,30.9,13.7,,14.9,2.21,SIGNOFF PASS at 704837b with the record compared (see signoff_4)
+layout_4,signoff,345bb15 (47434 synthesized; outline frozen at 4c96b87; setup repair at placement from 704837b),61715,8706.5,,,,,0,30.9,13.7,,14.9,2.21,SIGNOFF PASS at 8745586 with the record compared (see signoff_4)
+layout_5,place,5548786 (47868 synthesized; spare cells from 2ca38e7; ECO margin 10 ps),,,20.5,0.0,-8.5,,,,,,,,placement repair skipped: no negative slack
+layout_5,cts,5548786 (47868 synthesized; spare cells from 2ca38e7; ECO margin 10 ps),,,44.1,0.0,20.0,,,,,,,,
+layout_5,global_route,5548786 (47868 synthesized; spare cells from 2ca38e7; ECO margin 10 ps),,,8.5,0.0,18.1,35 over derated (0 over tracks),,,,,,,
+layout_5,eco,5548786 (47868 synthesized; spare cells from 2ca38e7; ECO margin 10 ps),,,37.3,0.0,22.0,,0,,,,,,closed over the margins
+layout_5,leakage,5548786 (47868 synthesized; spare cells from 2ca38e7; ECO margin 10 ps),,,10.0,0.0,21.3,,,,,,,,7264 cells one Vt up
+layout_5,final,5548786 (47868 synthesized; spare cells from 2ca38e7; ECO margin 10 ps),63925,8784.2,10.0,0.0,21.3,35 over derated (0 over tracks),0,6.0,20.8,462,1.0,,
+layout_5,signoff,5548786 (47868 synthesized; spare cells from 2ca38e7; ECO margin 10 ps),63925,8784.2,,,,,0,6.0,20.8,462,1.0,2.09,SIGNOFF FAIL (structure: test_mode unread; listed at 510a7e4); record written (see signoff_5)
+layout_6,place,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),,,20.5,0.0,-8.5,,,,,,,,placement repair skipped: no negative slack
+layout_6,cts,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),,,44.1,0.0,20.0,,,,,,,,
+layout_6,global_route,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),,,8.5,0.0,18.1,35 over derated (0 over tracks),,,,,,,
+layout_6,eco,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),,,37.3,0.0,22.0,,0,,,,,,closed over the margins
+layout_6,leakage,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),,,20.2,0.0,21.3,,,,,,,,6837 cells one Vt up
+layout_6,final,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),63925,8784.2,20.2,0.0,21.3,35 over derated (0 over tracks),0,20.7,20.8,462,1.2,,
+layout_6,signoff,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),63925,8784.2,,,,,0,20.7,20.8,462,1.2,2.09,"SIGNOFF PASS by make signoff on a clean clone of 471e5d3, the record compared (see signoff_5)"
+layout_6,signoff,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),63925,8784.2,,,,,0,20.7,20.8,462,1.2,2.09,"SIGNOFF PASS by signoff run --release on the same build, 30 checks, lock compared (see signoff_5)"

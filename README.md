@@ -10,16 +10,20 @@ It is built flat in ASAP7 at 1.0 GHz.
 
 ![routed layout](runs/layout_small.png)
 
-The routed layout of layout_4 (RTL of commit 345bb15, outline frozen at
-commit 4c96b87, flow of commit 704837b): two rows of eight macros with
-banks 0 to 3 from west to east, the fill pipeline in the west region, fetch
-align in the east region, and the keep-out in the central channel at two
-thirds of the width.
+The routed layout of layout_6 (commit 471e5d3): two rows of eight macros
+with banks 0 to 3 from west to east, the fill pipeline in the west region,
+fetch align in the east region, and the keep-out in the central channel at
+two thirds of the width.
 
-## Targets and results
+## Release 1.0
 
-Figures from the fourth full sign-off run (`signoff_4` in `runs/`) on
-layout_4 at commit 704837b, unless the run column says otherwise.
+Release 1.0 is the layout of commit 471e5d3 (layout_6). `make signoff` on a
+clean clone of that commit, with an empty build folder, gave SIGNOFF PASS
+(29 checks, the record compared), and `signoff run signoff/pdec.toml
+--release` on the same build gave SIGNOFF PASS (30 checks, the lock
+compared, nothing open). Later commits add documents and run records
+only. Every figure below comes from those runs
+(`signoff_6` in `runs/signoff_5.rst`) unless its run column names another.
 
 | Item | Target | Result | Run |
 |---|---|---|---|
@@ -28,68 +32,93 @@ layout_4 at commit 704837b, unless the run column says otherwise.
 | Redirect feedthrough | 3 cycles at most | 3 | bench, every run |
 | Fetch windows per cycle | 1.0 at least | 1.00 | bench `workload` |
 | Scan cycles per 32-byte window | 1.0 at most | 1.00 (2 cycles a line) | bench `workload` |
-| Cells | about 50,000 | 47,434 after synthesis, 61,715 routed | `runs/synthesis.rst`, layout_4 |
-| Placed setup WNS, SS | within about 5% of the period | -5.3 ps (-144.2 ps before the placement's setup repair) | layout_4, `runs/layout_4.rst` |
-| Setup, SS, both modes | met | +30.9 ps func, +610.8 ps shift | sign-off `slack` |
-| Hold, FF, both modes | met | +13.7 ps | sign-off `slack` |
-| Port registers against the mean clock arrival | 30 ps | 8.6 ps | sign-off `clocks` |
-| SLVT share | 28% at most | 14.9% | `make check-layout`, layout_4 |
+| Cells | about 50,000 | 47,868 after synthesis, 63,925 routed and 462 spare cells | sign-off `size`, `make final` |
+| Placed setup WNS, SS | within about 5% of the period | +20.5 ps before any repair (none ran) | layout_6, `runs/layout_5.rst` |
+| Setup, SS, both modes | met | +20.7 ps func, +376.8 ps shift | sign-off `slack` |
+| Hold, FF, both modes | met | +20.8 ps | sign-off `slack` |
+| Flow's own final setup and hold | met with 20 ps margin | +20.2 ps, +21.3 ps | `make final`, `runs/correlation.rst` |
+| Paths from an input to an output | none | none | sign-off `slack`, `make final` |
+| Port registers against the mean clock arrival | 30 ps | 9.4 ps | sign-off `clocks` |
+| SLVT share | 28% at most | 1.2% | `make check-layout` |
 | Starting utilization | 52% | 52.0% | `make check-floorplan` |
-| Static IR drop, 1.5 mW per macro | 3% per rail | 2.09% (estimate: typical-only macro view) | sign-off `ir` |
-| Bus stations against the plan | within 10 um | worst 3.8 um | `make check-stations`, layout_4 |
-| Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | `make check-layout`, layout_4 |
+| Outline | 280.044 x 126.36 um, frozen | 35,386 um2 | sign-off `goals` |
+| Static IR drop, 1.5 mW per macro | 3% per rail | 2.14% (estimate: typical-only macro view) | sign-off `ir` |
+| Workload power, leakage | reported | 44.3 mW, 2.09 mW | sign-off `power` |
+| Bus stations against the plan | within 10 um | worst 3.8 um | `make check-stations` |
+| Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires; open in the LEF on M1 to M3 | `make check-layout`, `make check-views` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 95.0% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | sign-off `coverage` |
 
+### Release notes
+
+`make views` writes the hand-off views under `build/pdec/views/`: the GDS
+(`pdec.gds`), the abstract (`pdec.lef`), the timing models at SS and FF
+(`pdec_ss.lib`, `pdec_ff.lib`), the netlist (`pdec.v`), the parasitics
+(`pdec.spef`) and the constraints (`pdec.sdc`). The abstract and the two
+models are also committed under `views/`, and sign-off's `rebuilt` check
+shows them equal to the ones just built. The abstract leaves M1 to M3 open
+over the keep-out for the core's sensor and carries VDD and VSS on the M9
+straps. No model has an arc from an input to an output. The netlist, GDS
+and SPEF are built, not committed. `doc/integration.rst` is the
+reference for the core's integration team: pins, keep-out, clocks, port
+timing, resets, power, scan, spare cells and the known limits.
+
+Changes since the fourth sign-off run: every output comes from a register
+and `rst_n` reaches register inputs only, in test mode too (the interface
+gives the ports' behaviour around each reset); placement needs no setup
+repair; the flow's extraction is in step with sign-off's
+(`runs/correlation.rst`) and the ECO stage fails unless it ends 20 ps over
+setup and hold; a leakage stage moves cells to a higher Vt where slack
+allows; 462 spare cells are placed for metal-only changes.
+
 ## Status
 
-Signed off: the fourth full run of `signoff run signoff/pdec.toml` gave
-SIGNOFF PASS (29 checks passed, none open, the record compared) at commit
-704837b, rebuilt from an empty build folder by `make signoff`, and the
-project's own checks pass on the same layout. `make signoff` at commit
-8745586 gave SIGNOFF PASS again with the same layout figures. Nothing stands in
-`signoff/pending` or `tb/pending`. The sign-off excerpts are in
-`runs/signoff_4.rst` and `runs/signoff_2.rst`, and the table of runs in
-`runs/runs.csv`. Later commits change documents and run records, fold
-the bench's two reset-with-fill checks into one task with the same
-sequence of stimuli (the bench, mutant and coverage figures were taken
-again after it), and fold repeated make recipes (the failing inputs of the
-floorplan check, the sized simulation command) without changing the
-commands they run.
+Closed: every target in the table. SIGNOFF PASS from a clean checkout, and
+the release run on the same build. Nothing stands in `signoff/pending` or
+`tb/pending`. The outline is frozen at 280.044 x 126.36 um (a goal of the
+locked limits), and the RTL changed after the freeze only for the reset
+paths of the closure work, each change with its review rows
+(`doc/design_review.rst`).
 
-RTL freeze: the RTL is frozen at commit 345bb15 with `SCAN_BYTES` = 32,
-47,434 cells after synthesis, a core of 277.884 x 124.2 um and a die of
-280.044 x 126.36 um from the 52% starting utilization. Any later RTL change
-needs a reason from a report, a review or a failing test.
+Open or weak, each with its reason:
 
-Known weaknesses, listed so that they are not lost:
-
-- Placed timing meets the 5% aim only through the placement's own setup
-  repair: before it, the placement reads -144 ps on the reset input to
-  `fill_ready`, an in-to-out path that forces the port low across about
-  200 um with 170 ps of budget (set by the plan's pin positions), and
-  -67 ps on the parity tree from the bank read select. That repair moves
-  11,445 cells to another Vt, so the SLVT share is 14.9% where it was 3.6%.
-  The flow's own extraction still reads -3.8 ps on the reset path after
-  routing; sign-off reads +31.5 ps on it.
-- The bench runs test mode only with `scan_en` at 0: a stretch of
-  traffic, then one core reset with no transfer in flight (commit
-  95a2895, after the fourth sign-off run; its bench, mutant and coverage
-  figures are in `runs/signoff_4.rst`). The shift itself is simulated only
-  on the stitched netlist (`make check-scan`). Two mutants survive:
-  the enable synchronizer's first-stage reset (it changes the core's
-  enable for one cycle after a core reset while `CTRL.enable` is 0; every
-  line is invalid then, and a fill taken in that cycle is cancelled when
-  the enable falls, so the ports never show it) and the fabric tag toggle (redundant behind the waits after a
-  fabric reset and after every withdrawal).
-- Opcode values at window bytes 32 to 45 (the lookahead) are reached by
-  one prefix run per line, so the case lines do not put every opcode value
-  at every lookahead position.
-- DRC ran on 76 of the die's 377 windows in the sign-off run, as the deck
-  draws them; three more draws checked 178 different windows in all, and
-  the other 199 were not checked (`runs/signoff_4.rst`).
+- The flow's timer prices an output delay against its reference register
+  the other way round from sign-off's, 25 to 37 ps pessimistic at SS on an
+  output path. The block has no path from an input to an output, and its
+  output paths have at least 214 ps of setup at sign-off, so this binds
+  nothing here. A near-critical output path would fail the ECO stage in
+  the flow's view although sign-off passes it (`runs/correlation.rst`).
+- The leakage stage spends setup down to the 20 ps margin in the flow's
+  view, so many paths sit at 20 to 24 ps at sign-off and the worst one
+  (the parity tree behind the bank read select, +20.7 ps) is worst by a
+  picosecond or two. The extraction rules' per-layer scale was fitted on
+  layout_4 and checked on two later layouts only.
+- Two mutants survive: the enable synchronizer's first-stage reset (it
+  changes the core's enable for one cycle after a core reset while
+  `CTRL.enable` is 0; every line is invalid then, and a fill taken in that
+  cycle is cancelled when the enable falls, so the ports never show it) and
+  the fabric tag toggle (redundant behind the waits after a fabric reset
+  and after every withdrawal).
+- Test mode is simulated with `scan_en` at 0 and in the stitched netlist's
+  shift (`make check-scan`); the top-level bench runs 32-byte windows only,
+  and the 16-byte port rules are checked in the unit bench alone.
+- Opcode values at window bytes 32 to 45 (the lookahead) are reached by one
+  prefix run per line, so the case lines do not put every opcode value at
+  every lookahead position.
+- DRC ran on 128 of the die's 377 windows on layout_6 (the release run's
+  draw and one more); the other 249 were not checked.
 - The fakeram view is typical only, so every figure on a path through a
-  macro is an estimate.
+  macro is an estimate. The kit's extraction rules hold one corner, so the
+  SS and FF models use the same parasitics; `views/README.rst` estimates
+  the error (up to 40 ps on an arc).
+- The LEF keeps M4 to M9 closed over the keep-out: the block reserves no
+  route for the sensor's signals or supplies, which stays an open point for
+  the core (`doc/integration.rst`).
+- Spare flops take the gated clock of the nearest function flop and are on
+  no scan chain, so an ECO that needs a free-running clock rewires the
+  clock pin too.
+- Duplicates: the port lists and test set-up blocks of the benches repeat;
+  folding the set-up into helpers would hide which traffic each run drives.
 
 ## Tests
 
@@ -103,13 +132,17 @@ lock,design,bench,mutants,coverage`, the flow from synthesis through global
 placement with its own checks (constraints that match nothing,
 unconstrained endpoints, illegal macros, unconnected supplies), the
 equivalence proof of the placed netlist against the RTL, the floorplan,
-station, layout, scan shift and four-state reset checks with the inputs on
-which each must fail, and `signoff run --early` on the placed DEF.
+station, layout, scan shift, four-state reset and reset-port checks with
+the inputs on which each must fail, and `signoff run --early` on the placed
+DEF.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the
 hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC under
-`build/pdec/views/`), runs the own checks on the routed layout and then
-the whole sign-off.
+`build/pdec/views/`), runs the own checks on the routed layout (the view
+checks among them) and then the whole sign-off. `make views-commit` copies
+the abstract and the two models into `views/`, and `make
+integration-figures RUN=... COMMIT=...` writes the tables of the
+integration notes from a sign-off run.
 
 ## Tools
 
@@ -124,7 +157,7 @@ PyPI, which `.ci/run` installs.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, bus plan, design review |
+| `doc/` | specification, interface, bus plan, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and unit benches |
 | `model/` | reference model in Python and its test |
@@ -135,3 +168,4 @@ PyPI, which `.ci/run` installs.
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs, run records, layout pictures |
+| `views/` | committed hand-off views: abstract and SS and FF timing models |
