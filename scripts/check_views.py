@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_floorplan import Report, overlaps
+
 KEEPOUT_LAYERS = ("M1", "M2", "M3")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
@@ -20,25 +22,6 @@ ORIENT = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y
 
 class Unreadable(Exception):
     pass
-
-
-class Report:
-    def __init__(self):
-        self.failed = 0
-        self.passed = 0
-
-    def check(self, ok, text):
-        if ok:
-            self.passed += 1
-            print(f"pass  {text}")
-        else:
-            self.failed += 1
-            print(f"FAIL  {text}")
-        return ok
-
-
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
 def union_area(rects):
