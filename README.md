@@ -21,8 +21,11 @@ Release 1.0 is the layout of commit 471e5d3 (layout_6). `make signoff` on a
 clean clone of that commit, with an empty build folder, gave SIGNOFF PASS
 (29 checks, the record compared), and `signoff run signoff/pdec.toml
 --release` on the same build gave SIGNOFF PASS (30 checks, the lock
-compared, nothing open). Later commits add documents and run records
-only. Every figure below comes from those runs
+compared, nothing open). Later commits add documents and run records,
+fold a repeated block of the bench into a task (the bench, mutant and
+coverage checks were run again after it, with the same figures) and let
+the view check reuse the floorplan check's helpers (it was run again on
+the release build). Every figure below comes from those runs
 (`signoff_6` in `runs/signoff_5.rst`) unless its run column names another.
 
 | Item | Target | Result | Run |
