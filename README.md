@@ -108,8 +108,9 @@ Open or weak, each with its reason:
 - Opcode values at window bytes 32 to 45 (the lookahead) are reached by one
   prefix run per line, so the case lines do not put every opcode value at
   every lookahead position.
-- DRC ran on 128 of the die's 377 windows on layout_6 (the release run's
-  draw and one more); the other 249 were not checked.
+- DRC ran on 177 of the die's 377 windows on layout_6 (the release run's
+  draw and three more, each with 0 violations); the other 200 were not
+  checked.
 - The fakeram view is typical only, so every figure on a path through a
   macro is an estimate. The kit's extraction rules hold one corner, so the
   SS and FF models use the same parasitics; `views/README.rst` estimates
