@@ -8,16 +8,11 @@ estimates_from_rules $rules
 set reports $build/reports
 file mkdir $reports
 
-# timing on extracted wires before the repair
+# timing on extracted wires before the repair, with the port budgets read again on the extracted tree as
+# sign-off reads them: read before any wires, at_mean_arrival picked a reference register on layout_4 that
+# the tree clocks 8 ps later than sign-off's at SS, 6 ps at FF
 remove_fillers
-extract_parasitics -ext_model_file $rules
-write_spef $build/7_eco_before.spef
-read_spef $build/7_eco_before.spef
-
-# port budgets again on the extracted tree, as sign-off reads them: read before any wires, at_mean_arrival
-# picked a reference register on layout_4 that the tree clocks 8 ps later than sign-off's at SS, 6 ps at FF
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+time_extracted $build/7_eco_before.spef
 set before [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # setup and hold repair of what is left, each round routed and extracted again; it aims 2 ps over the
@@ -48,11 +43,7 @@ check_placement -verbose
 write_db $build/7_eco.odb
 
 # figures on extracted wires after the repair, with the port budgets read as the final stage reads them
-extract_parasitics -ext_model_file $rules
-write_spef $build/7_eco.spef
-read_spef $build/7_eco.spef
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+time_extracted $build/7_eco.spef
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 set setup_left [expr {$setup_wns - $setup_margin}]

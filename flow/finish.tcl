@@ -1,7 +1,6 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
-set rules $extraction_rules
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -18,13 +17,9 @@ set faults [wiring_faults]
 set markers [route_markers $reports/final_drc.rpt]
 
 # parasitics, read back for both corners
-extract_parasitics -ext_model_file $rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+time_extracted $build/final.spef
 
-# port budgets again on the extracted tree, as sign-off reads them, and the constraints as they then stand
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# the constraints as they stand with the port budgets on the extracted tree
 write_sdc $build/final.sdc
 
 # every endpoint timed and every register clocked

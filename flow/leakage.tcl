@@ -15,11 +15,7 @@ if {![regexp {margins setup_margin_ps (\S+) hold_margin_ps (\S+)} $eco_figures -
 }
 
 # extracted wires and the port budgets on them, as the ECO stage left them; a swap moves no wire
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/8_leakage.spef
-read_spef $build/8_leakage.spef
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+time_extracted $build/8_leakage.spef
 
 # a swap may spend slack down to the margin, or down to what the ECO stage left where that is less
 set setup_floor [expr {min($setup_margin, [sta::worst_slack -max])}]

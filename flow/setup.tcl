@@ -65,6 +65,16 @@ close $source_channel
 close $rules_channel
 file rename -force $extraction_rules.new $extraction_rules
 
+# parasitics extracted, written and read back, then the constraints read again on them: the port budgets
+# take their reference register from the clock arrivals, and read before any wires they pick another one
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef $spef
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # signals and clocks stay below M8, which with M9 carries the grid only
 set signal_layers M2-M7
 set clock_layers M4-M7
