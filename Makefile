@@ -266,13 +266,18 @@ model-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
-# no control output may be unknown after both resets, in four-state simulation
-$(BUILD)/reset_x.f: design.json
+# file list of the whole block with the clock-gate and macro models, and the given testbench
+define block_files
 	@mkdir -p $(@D)
 	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
 	echo tb/models/ICGx1_ASAP7_75t_L.v >> $@
 	echo $(FAKERAM_MODEL) >> $@
-	echo tests/reset_x/reset_x_tb.sv >> $@
+	echo $(1) >> $@
+endef
+
+# no control output may be unknown after both resets, in four-state simulation
+$(BUILD)/reset_x.f: design.json
+	$(call block_files,tests/reset_x/reset_x_tb.sv)
 
 check-reset: $(BUILD)/reset_x.f
 	$(call simulate,$(BUILD)/reset_x.f,reset_x_tb,) > $(BUILD)/reset_x.log 2>&1 || { tail -5 $(BUILD)/reset_x.log; exit 1; }
@@ -286,11 +291,7 @@ check-reset-bad: $(BUILD)/reset_x.f
 
 # no port takes a transfer at an edge at which the core logic is in reset, in either mode
 $(BUILD)/reset_ports.f: design.json
-	@mkdir -p $(@D)
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@
-	echo tb/models/ICGx1_ASAP7_75t_L.v >> $@
-	echo $(FAKERAM_MODEL) >> $@
-	echo tests/reset_ports/reset_ports_tb.sv >> $@
+	$(call block_files,tests/reset_ports/reset_ports_tb.sv)
 
 check-reset-ports: $(BUILD)/reset_ports.f
 	for mode in 0 1; do \
