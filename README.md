@@ -23,9 +23,12 @@ clean clone of that commit, with an empty build folder, gave SIGNOFF PASS
 --release` on the same build gave SIGNOFF PASS (30 checks, the lock
 compared, nothing open). Later commits add documents and run records,
 fold a repeated block of the bench into a task (the bench, mutant and
-coverage checks were run again after it, with the same figures) and let
-the view check reuse the floorplan check's helpers (it was run again on
-the release build). Every figure below comes from those runs
+coverage checks were run again after it, with the same figures), let the
+view check reuse the floorplan check's helpers (it was run again on the
+release build), put the flow's extraction and second reading of the
+constraints into one procedure (the ECO, leakage and final stages rebuilt
+from layout_6's routed database gave a byte-identical DEF, SPEF and SDC)
+and give the four-state checks one file-list function. Every figure below comes from those runs
 (`signoff_6` in `runs/signoff_5.rst`) unless its run column names another.
 
 | Item | Target | Result | Run |
