@@ -51,7 +51,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	  END { for (vt in count) printf "cells %s %d (%.1f%%)\n", vt, count[vt], 100 * count[vt] / total }'
 
 # floorplan, with the scan flops swapped in
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl $(SDC_FILES) FORCE
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pin_plan.csv flow/scan_swap.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
@@ -202,7 +202,7 @@ SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 integration-figures:
 	@if [ -z '$(RUN)' ] || [ -z '$(COMMIT)' ]; then echo 'integration-figures: give RUN and COMMIT'; exit 1; fi
 	python3 scripts/integration_figures.py --run '$(RUN)' --commit '$(COMMIT)' --signoff $(SIGNOFF_OUT) --build $(BUILD) \
-	  $(if $(NO_SPARES),--no-spares) --out doc/integration_figures.rst
+	  $(if $(NO_SPARES),--no-spares) --out doc/integration_figures.rst --pins-out doc/integration_pins.rst
 
 # equivalence of the placed netlist and the RTL
 $(BUILD)/equivalence.sum: $(BUILD)/4_place.v $(RTL_FILES) $(TOOL_FILES) FORCE
@@ -229,12 +229,17 @@ define floorplan_must_fail
 	  else echo 'check-floorplan-bad: the check did not catch $(3)'; exit 1; fi
 endef
 
-# the same check must fail on a macro moved into the keep-out, and on a chain input of the wrong polarity
+# the same check must fail on a macro moved into the keep-out, on a chain input of the wrong polarity, on two bits
+# of a bus that trade places, and on two bits of the redirect out that trade places, out of line with the redirect in
 check-floorplan-bad: $(BUILD)/4_place.def
 	python3 tests/floorplan_bad_macro.py $(BUILD)/4_place.def $(BUILD)/floorplan.json $(BUILD)/bad_macro.def
 	$(call floorplan_must_fail,$(BUILD)/bad_macro.def,FAIL  no instance in the keep-out,the macro in the keep-out)
 	python3 tests/floorplan_bad_chain.py $(BUILD)/4_place.def $(BUILD)/bad_chain.def
 	$(call floorplan_must_fail,$(BUILD)/bad_chain.def,FAIL  chain 0 runs from scan_in\[0\],the inverted chain input)
+	python3 tests/floorplan_bad_pins.py $(BUILD)/4_place.def $(BUILD)/bad_bus_order.def fill_data 100 101
+	$(call floorplan_must_fail,$(BUILD)/bad_bus_order.def,FAIL  bus fill_data (256 bits) ascends,the two fill_data bits out of order)
+	python3 tests/floorplan_bad_pins.py $(BUILD)/4_place.def $(BUILD)/bad_feedthrough.def redir_out_addr 6 7
+	$(call floorplan_must_fail,$(BUILD)/bad_feedthrough.def,FAIL  feedthrough redir_in_addr to redir_out_addr,the redirect out bits off the redirect in heights)
 
 # pictures of the placement, drawn from the DEF
 images: $(BUILD)/4_place.def

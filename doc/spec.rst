@@ -253,20 +253,104 @@ edge, at mid-height, in the central channel between bank 2's eastern
 macros. It has a placement blockage and a routing blockage on M1 to M3, and
 no station or repeater stands in it.
 
-============== ============ =================================================
-Edge           Position     Ports
-============== ============ =================================================
-west           centre       fill bus
-west           north end    AHB-Lite, ``hclk``, ``hresetn``
-west           south end    redirect in
-east           centre       marks and fetch request
-east           south end    redirect out, fill done
-north          centre       ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,
-                            scan chains
-============== ============ =================================================
+Pin plan
+~~~~~~~~
 
-The west edge carries 407 pins and the east edge 391, against about 2,560
-M4 tracks on a 123 um edge. Signals route on M1 to M7, M8 and M9 carry
+Every signal pin has a fixed place, so that the core's integration team
+can place its own pins and buses from this section without reading the
+layout. The order of the interfaces along each edge follows the data
+flow of the floorplan and the neighbour on that side:
+
+- West edge, from south to north: the redirect in from branch execution,
+  the fill bus from the L2 interface, then AHB-Lite with ``hclk`` at its
+  south end. The fill pipeline fills the whole west region, so the fill
+  bus need not face the central channel, and AHB-Lite keeps the north end,
+  beside the fabric registers.
+- East edge, from south to north: fill done, the redirect out, the fetch
+  request, then the marks to the decoder. The fetch request enters beside
+  the request register in the central channel; the marks leave above it,
+  from the output register at the east end of the channel.
+- North edge, from west to east, at the centre: ``clk``, ``rst_n``,
+  ``test_mode``, ``scan_en``, then the scan inputs and the scan outputs.
+
+The redirect feedthrough runs straight: its span moves from the south end
+of the west and east edges, where release 1.0 had it, to the south of the
+central channel on both edges, at the same heights. Its three register
+stations stand in the channel, so the bus runs from pin to pin at one
+height with no jog over the macro rows, and ``redir_out_addr[i]`` stands
+at the height and on the layer of ``redir_in_addr[i]``.
+
+Slots. Each edge is divided into slots at one pitch of 0.192 um: slot
+``k`` stands 0.012 + 0.192 ``k`` um from the die's south corner on the
+west and east edges and from its west corner on the north edge. Even
+slots are on M4 (M5 on the north edge). Odd slots are on M6 (M7), 4 nm
+further, because the M4 tracks (0.012 + 0.048 ``n``) and the M6 tracks
+(0.016 + 0.064 ``n``) never coincide; with the shift every pin stands on a
+track of its layer and each layer keeps a pitch of 0.384 um. Pins touch
+the die edge; the M4 and M5 pins are 0.084 um long and 0.024 um wide, the
+M6 and M7 pins 0.070 um long and 0.032 um wide.
+
+Order. Within an interface the single signals come first, in the order of
+the table, then the buses. Bit ``i`` of a bus stands in slot ``first + i``,
+so every bus ascends from south to north (west to east on the north edge),
+and every bus starts on an even slot, so that its even bits are on M4
+(M5) and its odd bits on M6 (M7). A free slot stands on each side of the
+two clock pins. ``First pin`` is the position of bit 0 (or of the single
+signal) along its edge, in um.
+
+.. pin plan table
+
+==================== ===== ================ ==== ======= ========= ======
+Interface            Edge  Port             Bits Slots   First pin Layers
+==================== ===== ================ ==== ======= ========= ======
+redirect in          west  redir_in_valid   1    229     43.984    M6
+redirect in          west  redir_in_addr    48   230-277 44.172    M4, M6
+fill                 west  fill_valid       1    280     53.772    M4
+fill                 west  fill_ready       1    281     53.968    M6
+fill                 west  fill_last        1    282     54.156    M4
+fill                 west  fill_line        10   284-293 54.540    M4, M6
+fill                 west  fill_data        256  294-549 56.460    M4, M6
+ahb                  west  hclk             1    560     107.532   M4
+ahb                  west  hresetn          1    562     107.916   M4
+ahb                  west  hsel             1    563     108.112   M6
+ahb                  west  hwrite           1    564     108.300   M4
+ahb                  west  hready           1    565     108.496   M6
+ahb                  west  hreadyout        1    566     108.684   M4
+ahb                  west  hresp            1    567     108.880   M6
+ahb                  west  htrans           2    568-569 109.068   M4, M6
+ahb                  west  hsize            3    570-572 109.452   M4, M6
+ahb                  west  haddr            12   574-585 110.220   M4, M6
+ahb                  west  hwdata           32   586-617 112.524   M4, M6
+ahb                  west  hrdata           32   618-649 118.668   M4, M6
+fill done            east  fill_done        1    214     41.100    M4
+fill done            east  fill_done_line   10   216-225 41.484    M4, M6
+redirect out         east  redir_out_valid  1    229     43.984    M6
+redirect out         east  redir_out_addr   48   230-277 44.172    M4, M6
+fetch                east  fetch_valid      1    280     53.772    M4
+fetch                east  fetch_ready      1    281     53.968    M6
+fetch                east  fetch_line       10   282-291 54.156    M4, M6
+fetch                east  fetch_next_line  10   292-301 56.076    M4, M6
+fetch                east  fetch_addr       48   302-349 57.996    M4, M6
+marks                east  mark_valid       1    352     67.596    M4
+marks                east  mark_chunk_valid 2    354-355 67.980    M4, M6
+marks                east  mark_overflow    2    356-357 68.364    M4, M6
+marks                east  mark_start       32   358-389 68.748    M4, M6
+marks                east  mark_br_type     12   390-401 74.892    M4, M6
+marks                east  mark_br_end      20   402-421 77.196    M4, M6
+marks                east  mark_br_target   192  422-613 81.036    M4, M6
+clock reset and test north clk              1    718     137.868   M5
+clock reset and test north rst_n            1    720     138.252   M5
+clock reset and test north test_mode        1    721     138.448   M7
+clock reset and test north scan_en          1    722     138.636   M5
+clock reset and test north scan_in          8    724-731 139.020   M5, M7
+clock reset and test north scan_out         8    732-739 140.556   M5, M7
+==================== ===== ================ ==== ======= ========= ======
+
+The plan is kept in ``flow/pin_plan.csv``, from which the floorplan stage
+places each pin; the floorplan check holds the layout and this table to it.
+
+The west edge carries 407 pins over 80.6 um and the east edge 391 over
+76.6 um of the 126.36 um edge. Signals route on M1 to M7, M8 and M9 carry
 power only. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps to
 join M6 to M8, and an M8 and M9 mesh. Feed points stand for the core's
 bumps on a 50 um pitch per rail.

@@ -174,42 +174,8 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $row_halo -halo_width_y $row_halo
 
-# pins
-set edge_pitch 0.25
-proc pin_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-    }
-  }
-  return [lsort -dictionary -unique $names]
-}
-proc span {count pitch} { expr {$count * $pitch} }
-
-set ahb_pins [pin_names {hclk hresetn hsel haddr* htrans* hwrite hsize* hready hwdata* hrdata* hreadyout hresp}]
-set fill_pins [pin_names {fill_valid fill_ready fill_last fill_line* fill_data*}]
-set redirect_in_pins [pin_names {redir_in_*}]
-set fetch_mark_pins [pin_names {fetch_* mark_*}]
-set east_south_pins [pin_names {redir_out_* fill_done*}]
-set north_pins [pin_names {clk rst_n test_mode scan_en scan_in* scan_out*}]
-
-set middle [expr {$die_y1 / 2}]
-set length [span [llength $fill_pins] $edge_pitch]
-set_io_pin_constraint -pin_names $fill_pins -region [format "left:%.3f-%.3f" [expr {$middle - $length / 2}] [expr {$middle + $length / 2}]]
-set length [span [llength $ahb_pins] $edge_pitch]
-set_io_pin_constraint -pin_names $ahb_pins -region [format "left:%.3f-%.3f" [expr {$core_y1 - $length}] $core_y1]
-set length [span [llength $redirect_in_pins] $edge_pitch]
-set_io_pin_constraint -pin_names $redirect_in_pins -region [format "left:%.3f-%.3f" $core_y0 [expr {$core_y0 + $length}]]
-set length [span [llength $fetch_mark_pins] $edge_pitch]
-set_io_pin_constraint -pin_names $fetch_mark_pins -region [format "right:%.3f-%.3f" [expr {$middle - $length / 2}] [expr {$middle + $length / 2}]]
-set length [span [llength $east_south_pins] $edge_pitch]
-set_io_pin_constraint -pin_names $east_south_pins -region [format "right:%.3f-%.3f" $core_y0 [expr {$core_y0 + $length}]]
-set centre [expr {$die_x1 / 2}]
-set length [span [llength $north_pins] 0.5]
-set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" [expr {$centre - $length / 2}] [expr {$centre + $length / 2}]]
-# two layers share each edge and each keeps 0.4 um, so the regions hold a fifth more slots than pins
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.4
+# pins, from the pin plan
+source flow/pins.tcl
 
 # figures for the floorplan check
 set record [open $build/floorplan.json w]

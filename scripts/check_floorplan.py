@@ -26,14 +26,23 @@ ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270
 QUADRANT_ORIENT = {("north", "west"): "MY", ("north", "east"): "R0", ("south", "west"): "R180", ("south", "east"): "MX"}
 
 EDGE_GROUPS = [
-    ("fill", "west", "centre", re.compile(r"^fill_(valid|ready|last|line|data)")),
-    ("ahb", "west", "north", re.compile(r"^h(clk|resetn|sel|addr|trans|write|size|ready|wdata|rdata|readyout|resp)\b")),
-    ("redirect in", "west", "south", re.compile(r"^redir_in_")),
-    ("fetch and marks", "east", "centre", re.compile(r"^(fetch_|mark_)")),
-    ("redirect out and fill done", "east", "south", re.compile(r"^(redir_out_|fill_done)")),
+    ("fill", "west", "above the redirect in", re.compile(r"^fill_(valid|ready|last|line|data)")),
+    ("ahb", "west", "north end", re.compile(r"^h(clk|resetn|sel|addr|trans|write|size|ready|wdata|rdata|readyout|resp)\b")),
+    ("redirect in", "west", "south of the channel", re.compile(r"^redir_in_")),
+    ("fetch and marks", "east", "above the redirect out", re.compile(r"^(fetch_|mark_)")),
+    ("redirect out and fill done", "east", "south of the channel", re.compile(r"^(redir_out_|fill_done)")),
     ("clock, reset and test", "north", "centre", re.compile(r"^(clk|rst_n|test_mode|scan_en|scan_in|scan_out)\b")),
 ]
 EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
+# the pin plan's slots (the specification's Floorplan, Pin plan): slot k of an edge stands PIN_ORIGIN + PIN_PITCH k
+# from the die's south or west corner; even slots on the edge's first layer, odd slots on its second, PIN_ODD_SHIFT further
+PIN_ORIGIN = 0.012
+PIN_PITCH = 0.192
+PIN_ODD_SHIFT = 0.004
+PIN_LAYERS = {"west": ("M4", "M6"), "east": ("M4", "M6"), "north": ("M5", "M7"), "south": ("M5", "M7")}
+PIN_TOLERANCE = 0.0005
+FEEDTHROUGH = (("redir_in_addr", "redir_out_addr"), ("redir_in_valid", "redir_out_valid"))
+BIT_NAME = re.compile(r"^(.*)\[(\d+)\]$")
 
 
 class Report:
@@ -87,6 +96,9 @@ def read_def(path):
     dbu = design["dbu"]
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) / dbu for value in die.groups())
+    # routing tracks: (direction of the coordinate, layer) -> (first, pitch) in um
+    design["tracks"] = {(axis, layer): (int(first) / dbu, int(step) / dbu) for axis, first, step, layer in
+                        re.findall(r"^TRACKS (X|Y) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M)}
 
     def section(name):
         match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
@@ -109,10 +121,15 @@ def read_def(path):
         if not match:
             continue
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", statement)
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         pin = {"layers": set(layers), "special": "+ SPECIAL" in statement}
         if place:
             pin.update(x=int(place.group(1)) / dbu, y=int(place.group(2)) / dbu)
+            if shape and place.group(3) == "N":
+                # the pin's shape in die coordinates, for a pin placed without rotation
+                x0, y0, x1, y1 = (int(value) / dbu for value in shape.groups())
+                pin["box"] = (pin["x"] + x0, pin["y"] + y0, pin["x"] + x1, pin["y"] + y1)
         design["pins"][unescape(match.group(1))] = pin
 
     for statement in section("BLOCKAGES").split(";"):
@@ -159,6 +176,201 @@ def netlist_area(path, sizes):
     return area, cells
 
 
+def read_pin_plan(path):
+    """rows of the plan: interface, edge, first slot, port, bits"""
+    rows = []
+    header = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = [field.strip() for field in line.rstrip("\n").split(",")]
+            if header is None:
+                header = fields
+                if header != ["interface", "edge", "slot", "port", "bits"]:
+                    raise ValueError(f"unexpected header in {path}: {line.strip()}")
+                continue
+            if len(fields) != 5:
+                raise ValueError(f"unreadable line in {path}: {line.strip()}")
+            interface, edge, slot, port, bits = fields
+            rows.append({"interface": interface, "edge": edge, "slot": int(slot), "port": port, "bits": int(bits)})
+    return rows
+
+
+def slot_position(slot):
+    return PIN_ORIGIN + PIN_PITCH * slot + (PIN_ODD_SHIFT if slot % 2 else 0.0)
+
+
+def pin_names(row):
+    if row["bits"] == 1:
+        return [row["port"]]
+    return [f"{row['port']}[{bit}]" for bit in range(row["bits"])]
+
+
+def read_spec_pin_table(path):
+    """rows of the specification's pin plan table, which follows the line '.. pin plan table'"""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if ".. pin plan table" not in lines:
+        raise ValueError(f"{path} has no line '.. pin plan table'")
+    start = lines.index(".. pin plan table") + 1
+    while not lines[start].strip():
+        start += 1
+    ruler = lines[start]
+    if not re.match(r"^=+( +=+)+$", ruler):
+        raise ValueError(f"{path}: the pin plan table does not start with a ruler: {ruler}")
+    columns = [(match.start(), match.end()) for match in re.finditer(r"=+", ruler)]
+    rulers = 0
+    rows = []
+    for line in lines[start:]:
+        if line == ruler:
+            rulers += 1
+            if rulers == 3:
+                break
+            continue
+        if rulers == 1:
+            continue
+        cells = [line[a:(columns[i + 1][0] if i + 1 < len(columns) else len(line))].strip()
+                 for i, (a, b) in enumerate(columns)]
+        rows.append(cells)
+    if rulers != 3:
+        raise ValueError(f"{path}: the pin plan table does not end")
+    return rows
+
+
+def check_pin_plan(report, design, pins, plan, spec_rows):
+    """holds every signal pin to the plan, and every bus to its order, pitch, layers and edge"""
+    die = design["die"]
+    planned = {}
+    for row in plan:
+        for bit, name in enumerate(pin_names(row)):
+            planned[name] = (row, row["slot"] + bit)
+    report.check(len(planned) == sum(row["bits"] for row in plan), "the plan names each pin once")
+    missing = sorted(set(planned) - set(pins))
+    unplanned = sorted(set(pins) - set(planned))
+    report.check(not missing, f"every pin of the plan is a pin of the layout ({missing[:3]})")
+    report.check(not unplanned, f"every signal pin of the layout has a place in the plan ({unplanned[:3]})")
+    slots = defaultdict(list)
+    for name, (row, slot) in planned.items():
+        slots[(row["edge"], slot)].append(name)
+    shared = [names for names in slots.values() if len(names) > 1]
+    report.check(not shared, f"no two pins of the plan share a slot ({shared[:2]})")
+
+    def along(name):
+        pin = pins[name]
+        box = pin["box"]
+        return (box[1] + box[3]) / 2 if edges[name] in ("west", "east") else (box[0] + box[2]) / 2
+
+    def edge_touched(box):
+        touched = []
+        for edge, hit in (("west", abs(box[0] - die[0])), ("east", abs(box[2] - die[2])),
+                          ("south", abs(box[1] - die[1])), ("north", abs(box[3] - die[3]))):
+            if hit < 1e-6:
+                touched.append(edge)
+        return touched[0] if len(touched) == 1 else None
+
+    no_box = sorted(name for name in pins if "box" not in pins[name])
+    report.check(not no_box, f"every signal pin has one shape, placed unrotated ({no_box[:3]})")
+    edges = {name: edge_touched(pin["box"]) for name, pin in pins.items() if "box" in pin}
+
+    # each interface of the plan where the plan puts it
+    for row in plan:
+        names = [name for name in pin_names(row) if name in edges]
+        label = f"{row['interface']}: {row['port']}" + (f"[0:{row['bits'] - 1}]" if row["bits"] > 1 else "")
+        if len(names) != row["bits"]:
+            report.check(False, f"{label} has every pin in the layout")
+            continue
+        off = []
+        for bit, name in enumerate(names):
+            slot = row["slot"] + bit
+            layer = PIN_LAYERS[row["edge"]][slot % 2]
+            position = along(name) if edges[name] else None
+            if edges[name] != row["edge"] or pins[name]["layers"] != {layer} or abs(position - slot_position(slot)) > PIN_TOLERANCE:
+                off.append(f"{name} on {edges[name]} {sorted(pins[name]['layers'])} at {position}")
+        first = slot_position(row["slot"])
+        if row["bits"] == 1:
+            where = f"in slot {row['slot']} ({first:.3f} um) on {PIN_LAYERS[row['edge']][row['slot'] % 2]}"
+        else:
+            where = (f"from slot {row['slot']} ({first:.3f} um), even bits on {PIN_LAYERS[row['edge']][0]} "
+                     f"and odd bits on {PIN_LAYERS[row['edge']][1]}")
+        report.check(not off, f"{label} on the {row['edge']} edge {where} ({off[:2]})")
+
+    # every pin on a track of its layer
+    off_track = []
+    for name, edge in edges.items():
+        if edge is None:
+            continue
+        layer = next(iter(pins[name]["layers"]))
+        axis = "Y" if edge in ("west", "east") else "X"
+        first, step = design["tracks"].get((axis, layer), (None, None))
+        if first is None:
+            off_track.append(f"{name}: no {axis} tracks on {layer}")
+            continue
+        steps = (along(name) - first) / step
+        if abs(steps - round(steps)) * step > PIN_TOLERANCE:
+            off_track.append(f"{name} at {along(name):.3f} on {layer}")
+    report.check(not off_track, f"every signal pin on a routing track of its layer ({off_track[:3]})")
+
+    # every bus in index order along one edge, one pitch per edge, layers alternating by bit; from the layout alone
+    buses = defaultdict(dict)
+    for name in edges:
+        match = BIT_NAME.match(name)
+        if match:
+            buses[match.group(1)][int(match.group(2))] = name
+    pitches = defaultdict(set)
+    for bus, bits in sorted(buses.items()):
+        order = [bits[index] for index in sorted(bits)]
+        bus_edges = {edges[name] for name in order}
+        if len(bus_edges) != 1 or None in bus_edges:
+            report.check(False, f"bus {bus} lies on one edge ({sorted(map(str, bus_edges))})")
+            continue
+        edge = bus_edges.pop()
+        positions = [along(name) for name in order]
+        steps = [b - a for a, b in zip(positions, positions[1:])]
+        layers = [next(iter(pins[name]["layers"])) for name in order]
+        descending = [f"{order[i]} -> {order[i + 1]}" for i, step in enumerate(steps) if step <= 0]
+        uneven = [f"{order[i]} -> {order[i + 1]} {step:.3f}" for i, step in enumerate(steps)
+                  if abs(step - PIN_PITCH) > PIN_ODD_SHIFT + PIN_TOLERANCE]
+        same = [f"{order[i]} and {order[i + 1]} on {layers[i]}" for i in range(len(order) - 1) if layers[i] == layers[i + 1]]
+        report.check(sorted(bits) == list(range(len(bits))) and not descending and not uneven and not same,
+                     f"bus {bus} ({len(order)} bits) ascends bit by bit along the {edge} edge at one pitch, layers alternating "
+                     f"({(descending + uneven + same)[:3]})")
+        for step in steps:
+            pitches[edge].add(round((step if abs(step - PIN_PITCH) > PIN_ODD_SHIFT + PIN_TOLERANCE else PIN_PITCH), 3))
+    for edge, values in sorted(pitches.items()):
+        report.check(len(values) == 1, f"one bit pitch on the {edge} edge ({sorted(values)} um)")
+
+    # the feedthrough runs straight: each bit of the redirect out at the height and on the layer of its bit in
+    for inward, outward in FEEDTHROUGH:
+        pairs = []
+        for name in sorted(edges):
+            if name == inward or name.startswith(inward + "["):
+                pairs.append((name, outward + name[len(inward):]))
+        crooked = []
+        for name_in, name_out in pairs:
+            if name_out not in edges or edges[name_in] != "west" or edges[name_out] != "east":
+                crooked.append(f"{name_in} / {name_out}: edges {edges.get(name_in)} and {edges.get(name_out)}")
+            elif abs(along(name_in) - along(name_out)) > PIN_TOLERANCE or pins[name_in]["layers"] != pins[name_out]["layers"]:
+                crooked.append(f"{name_in} at {along(name_in):.3f} {sorted(pins[name_in]['layers'])}, "
+                               f"{name_out} at {along(name_out):.3f} {sorted(pins[name_out]['layers'])}")
+        report.check(pairs and not crooked, f"feedthrough {inward} to {outward} straight across, "
+                                            f"{len(pairs)} pins at equal heights on equal layers ({crooked[:2]})")
+
+    # the specification's table gives the plan
+    expected = []
+    for row in plan:
+        last = row["slot"] + row["bits"] - 1
+        layers = PIN_LAYERS[row["edge"]]
+        first_layer = layers[row["slot"] % 2]
+        layer_text = first_layer if row["bits"] == 1 else f"{first_layer}, {layers[(row['slot'] + 1) % 2]}"
+        expected.append([row["interface"], row["edge"], row["port"], str(row["bits"]),
+                         str(row["slot"]) if row["bits"] == 1 else f"{row['slot']}-{last}",
+                         f"{slot_position(row['slot']):.3f}", layer_text])
+    differ = [f"{a} / {b}" for a, b in zip(expected, spec_rows) if a != b]
+    report.check(len(expected) == len(spec_rows) and not differ,
+                 f"the specification's pin plan table gives the plan ({len(spec_rows)} rows against {len(expected)}; {differ[:2]})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -166,6 +378,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--chains", help="scan_chains.txt written by the stitching step")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--pin-plan", default="flow/pin_plan.csv", help="the pin plan that the floorplan stage follows")
+    parser.add_argument("--spec", default="doc/spec.rst", help="the specification, whose Floorplan section gives the pin plan")
     args = parser.parse_args()
 
     report = Report()
@@ -306,11 +520,6 @@ def main():
         report.check(not bad_layers, f"{label} pins on {sorted(EDGE_LAYERS[edge])} ({bad_layers[:3]})")
         along = [pins[name]["y"] if edge in ("west", "east") else pins[name]["x"] for name in members]
         spans[label] = (min(along), max(along))
-        middle = (die[1] + die[3]) / 2 if edge in ("west", "east") else (die[0] + die[2]) / 2
-        length = die[3] - die[1] if edge in ("west", "east") else die[2] - die[0]
-        centre = (min(along) + max(along)) / 2
-        if where == "centre":
-            report.check(abs(centre - middle) <= 0.1 * length, f"{label} pins centred on the {edge} edge ({centre:.1f} against {middle:.1f} um)")
     if "ahb" in spans and "fill" in spans:
         report.check(spans["ahb"][0] > spans["fill"][1], "AHB pins north of the fill bus")
     if "redirect in" in spans and "fill" in spans:
@@ -318,6 +527,8 @@ def main():
     if "redirect out and fill done" in spans and "fetch and marks" in spans:
         report.check(spans["redirect out and fill done"][1] < spans["fetch and marks"][0],
                      "redirect out and fill done pins south of the fetch and mark pins")
+
+    check_pin_plan(report, design, pins, read_pin_plan(args.pin_plan), read_spec_pin_table(args.spec))
 
     # routing layers
     flow_layers = set()
