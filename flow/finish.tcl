@@ -113,8 +113,15 @@ puts $figures [format "utilization_pct %.1f" $utilization]
 puts $figures "router_markers $markers"
 puts $figures "wiring_faults $faults"
 puts $figures "input_to_output_paths [llength $through_paths]"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts $figures "electrical_violations $electrical"
 close $figures
 report_design_area
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# sign-off holds the same slew, capacitance and fanout limits
+if {$electrical} {
+  error "final: $electrical pins over the slew, capacitance or fanout limits; see final_electrical.rpt"
+}

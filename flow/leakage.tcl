@@ -23,9 +23,16 @@ set hold_floor [expr {min($hold_margin, [sta::worst_slack -min])}]
 set tns_floor [sta::total_negative_slack -max]
 set start [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# a swap to a slower Vt weakens its cell's drive, so the slew and capacitance limits are held as well:
+# no more pins over them than the ECO stage left
+proc electrical_count {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+set electrical_floor [electrical_count]
+
 proc timing_holds {} {
   expr {[sta::worst_slack -max] >= $::setup_floor && [sta::worst_slack -min] >= $::hold_floor
-    && [sta::total_negative_slack -max] >= $::tns_floor}
+    && [sta::total_negative_slack -max] >= $::tns_floor && [electrical_count] <= $::electrical_floor}
 }
 
 # leakage at the slow corner, all cells and without the macros, in mW, and the cells of each threshold voltage
@@ -56,6 +63,17 @@ proc clock_cell {inst} {
 # failing paths are undone, and where none of them is on those paths the batch is undone and its halves tried
 proc failing_cells {} {
   set cells {}
+  # the cells that drive a pin over the slew or capacitance limit
+  if {[electrical_count] > $::electrical_floor} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $report] {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        dict set cells [get_full_name [$driver instance]] 1
+      }
+    }
+  }
   foreach {side floor} [list max $::setup_floor min $::hold_floor] {
     foreach end [find_timing_paths -path_delay $side -slack_max [expr {max($floor, 0.0)}] -group_path_count 50 -endpoint_path_count 1] {
       foreach point [get_property $end points] {
@@ -129,7 +147,7 @@ foreach {from to} {SL L L R} {
 set after [leakage_figures]
 set finish [list [sta::worst_slack -max] [sta::worst_slack -min]]
 if {![timing_holds]} {
-  error "leakage: setup [lindex $finish 0] ps or hold [lindex $finish 1] ps under the floors $setup_floor and $hold_floor"
+  error "leakage: setup [lindex $finish 0] ps or hold [lindex $finish 1] ps under the floors $setup_floor and $hold_floor, or [electrical_count] pins over the slew and capacitance limits against $electrical_floor"
 }
 write_db $build/8_leakage.odb
 
@@ -142,6 +160,7 @@ foreach {label values} [list before $before after $after] {
 puts $figures "swaps slvt_to_lvt [dict get $swapped SLL] lvt_to_rvt [dict get $swapped LR] undone $undone"
 puts $figures "setup_wns_ps before [lindex $start 0] after [lindex $finish 0] floor $setup_floor"
 puts $figures "hold_wns_ps before [lindex $start 1] after [lindex $finish 1] floor $hold_floor"
+puts $figures "electrical_violations before $electrical_floor after [electrical_count]"
 close $figures
 report_worst_slack -max
 report_worst_slack -min
