@@ -31,14 +31,37 @@ sides, and the rows stop at the keep-out.
    :start-after: .. figures outline
    :end-before: .. figures end
 
-Signal pins stand on the west, east and north edges, on M4 and M6 on the
-west and east edges and on M5 and M7 on the north edge. The south edge has
-no pins. Pins on one layer are at least 0.4 um apart. The table gives the
-edge and layers of each interface and the span of its pin centres along the
-edge. Within a span the bits follow no bit order, because the pin placer
-orders them for the routes inside the block, so the core must take each
-bit to the rectangle that the abstract gives it. The supply pins are given
-in Power.
+Signal pins stand on the west, east and north edges; the south edge has
+no pins. They follow the pin plan of the specification (Floorplan, Pin
+plan), from which the core can place its own pins and buses:
+
+- One pitch on every edge: slot ``k`` stands 0.012 + 0.192 ``k`` um from
+  the die's south corner on the west and east edges, and from its west
+  corner on the north edge.
+- Even slots are on M4 (M5 on the north edge), odd slots on M6 (M7) and
+  4 nm further, so that every pin stands on a track of its layer. Each
+  layer keeps a pitch of 0.384 um.
+- Every bus ascends bit by bit, from south to north on the west and east
+  edges and from west to east on the north edge. Every bus starts on an
+  even slot, so its even bits are on M4 (M5) and its odd bits on M6 (M7).
+- Within an interface the single signals (valid, ready, last, clock, reset)
+  come first, in the order of the plan, then the buses.
+- West edge, from south to north: redirect in (43.98 to 53.20 um), fill
+  (53.77 to 105.42 um), AHB-Lite with ``hclk`` (107.53 to 124.62 um).
+- East edge, from south to north: fill done (41.10 to 43.22 um), redirect
+  out (43.98 to 53.20 um), fetch request (53.77 to 67.02 um), marks (67.60
+  to 117.71 um).
+- North edge, from west to east: ``clk``, ``rst_n``, ``test_mode``,
+  ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]`` (137.87 to 141.90 um).
+- The redirect feedthrough runs straight: ``redir_out_addr[i]`` and
+  ``redir_out_valid`` stand at the height and on the layer of
+  ``redir_in_addr[i]`` and ``redir_in_valid``, so the core's redirect bus
+  can cross the block's row on a straight line.
+
+The table gives each port as the routed layout has it; every figure equals
+the plan, which the floorplan check holds. Every pin, with its edge, layer and
+centre, is listed at the end of these notes (Signal pins). The supply pins
+are given in Power.
 
 .. include:: integration_figures.rst
    :start-after: .. figures pins
@@ -392,3 +415,5 @@ Timing models). The core's margins must cover these figures until the kit
 provides corner rules. Path exceptions given with ``-through`` or ``-to``
 are not carried into the models, so a model can be tighter than
 sign-off's timing of the block.
+
+.. include:: integration_pins.rst

@@ -353,32 +353,74 @@ def outline_table(layout, settings, label):
     return table(f"Outline in um, routed DEF of {label}", ["Item", "Box (x0, y0 to x1, y1)", "Size"], rows)
 
 
-def pin_table(layout, label):
+def pin_positions(layout):
+    """name -> (edge, layer, x, y, position along the edge) of every signal pin, centres in um"""
     unit = layout["units"]
     die = layout["die"]
-    groups = defaultdict(list)
+    pins = {}
     for name, pin in layout["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
             continue
         need(len(pin["shapes"]) == 1, f"DEF: signal pin {name} has {len(pin['shapes'])} shapes")
         shape = pin["shapes"][0]
         edge = edge_of(shape, die)
-        along = (shape[2] + shape[4]) / 2 if edge in ("west", "east") else (shape[1] + shape[3]) / 2
-        groups[(interface_of(name), edge)].append((along / unit, shape[0], name))
+        x, y = (shape[1] + shape[3]) / 2 / unit, (shape[2] + shape[4]) / 2 / unit
+        pins[name] = (edge, shape[0], x, y, y if edge in ("west", "east") else x)
+    return pins
+
+
+def bit_order(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+def pin_table(layout, label):
+    """each port or bus as the routed DEF has it: edge, bit 0, last bit, pitch and the layers of its bits"""
+    pins = pin_positions(layout)
+    ports = defaultdict(list)
+    for name, (edge, layer, x, y, along) in pins.items():
+        port, bit = bit_order(name)
+        ports[port].append((bit, name, edge, layer, along))
     order = [label_ for label_, _ in INTERFACES]
     for interface in order:
-        need(any(key[0] == interface for key in groups), f"DEF: no pin of the interface {interface}")
+        need(any(interface_of(name) == interface for name in pins), f"DEF: no pin of the interface {interface}")
     rows = []
-    for (interface, edge), pins in sorted(groups.items(), key=lambda entry: order.index(entry[0][0])):
-        layers = Counter(layer for _, layer, _ in pins)
-        axis = "y" if edge in ("west", "east") else "x"
-        positions = sorted(along for along, _, _ in pins)
-        span = (f"{axis} = {um(positions[0])}" if len(positions) == 1
-                else f"{axis} = {um(positions[0])} to {um(positions[-1])}")
-        layer_text = ", ".join(f"{layer} ({count})" for layer, count in sorted(layers.items()))
-        rows.append([interface, str(len(pins)), edge, layer_text, span])
-    return table(f"Signal pins by interface, centres in um, routed DEF of {label}",
-                 ["Interface", "Pins", "Edge", "Layers (pins)", "Position along the edge"], rows)
+    for port, bits in sorted(ports.items(), key=lambda entry: (
+            ["west", "east", "north", "south"].index(entry[1][0][2]), min(bit[4] for bit in entry[1]))):
+        bits.sort()
+        edges = {bit[2] for bit in bits}
+        need(len(edges) == 1, f"DEF: port {port} spans the edges {sorted(edges)}")
+        axis = "y" if bits[0][2] in ("west", "east") else "x"
+        if len(bits) == 1:
+            rows.append([interface_of(bits[0][1]), port, "1", bits[0][2], f"{axis} = {um(bits[0][4])}", "-", "-", bits[0][3]])
+            continue
+        steps = [later[4] - earlier[4] for earlier, later in zip(bits, bits[1:])]
+        pitch = sum(steps) / len(steps)
+        need(all(step > 0 for step in steps), f"DEF: the bits of {port} do not ascend along the edge")
+        layers = [bit[3] for bit in bits]
+        even, odd = sorted(set(layers[0::2])), sorted(set(layers[1::2]))
+        need(len(even) == 1 and len(odd) == 1, f"DEF: the bits of {port} do not alternate between two layers")
+        rows.append([interface_of(bits[0][1]), f"{port}[{bits[-1][0]}:0]", str(len(bits)), bits[0][2],
+                     f"{axis} = {um(bits[0][4])}", f"{axis} = {um(bits[-1][4])}", f"{pitch:.3f}",
+                     f"even {even[0]}, odd {odd[0]}"])
+    return table(f"Signal pins by port, in the order along each edge, centres in um, routed DEF of {label}",
+                 ["Interface", "Port", "Bits", "Edge", "Bit 0", "Last bit", "Mean pitch", "Layers"], rows)
+
+
+def pin_list(layout, label):
+    """every signal pin, one line each, as a simple table"""
+    pins = pin_positions(layout)
+    rows = [["Pin", "Edge", "Layer", "x", "y"]]
+    for name, (edge, layer, x, y, along) in sorted(pins.items(), key=lambda entry: (
+            ["west", "east", "north", "south"].index(entry[1][0]), entry[1][4])):
+        rows.append([name, edge, layer, f"{x:.3f}", f"{y:.3f}"])
+    widths = [max(len(row[index]) for row in rows) for index in range(5)]
+    ruler = " ".join("=" * width for width in widths)
+    lines = [f"Every signal pin of the routed DEF of {label}: its edge, layer and centre in um, "
+             "from the die's lower-left corner, in order along each edge.", "", ruler,
+             " ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), ruler]
+    lines += [" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows[1:]]
+    return lines + [ruler, ""]
 
 
 def supply_table(layout, label):
@@ -713,6 +755,7 @@ def main():
     parser.add_argument("--no-spares", action="store_true",
                         help="the run's layout predates the spare-cell stage and has no spares.txt")
     parser.add_argument("--out", default="doc/integration_figures.rst")
+    parser.add_argument("--pins-out", default="doc/integration_pins.rst", help="the list of every signal pin")
     args = parser.parse_args()
     if not args.run.strip() or not args.commit.strip():
         parser.error("--run and --commit must not be empty")
@@ -753,15 +796,17 @@ def main():
         lines += section("spares", spares)
         lines += section("masters", masters)
         lines += section("limits", limit_table(report, label))
+        pin_lines = [f".. generated by scripts/integration_figures.py from {label}; do not edit", "",
+                     "Signal pins", "-----------", ""] + pin_list(layout, label)
     except (Missing, OSError) as error:
         print(f"integration_figures: {error}", file=sys.stderr)
         return 1
 
-    out = Path(args.out)
-    partial = out.with_name(out.name + ".new")
-    partial.write_text("\n".join(lines).rstrip("\n") + "\n")
-    os.replace(partial, out)
-    print(f"integration_figures: wrote {out} from {label}")
+    for out, text in ((Path(args.out), lines), (Path(args.pins_out), pin_lines)):
+        partial = out.with_name(out.name + ".new")
+        partial.write_text("\n".join(text).rstrip("\n") + "\n")
+        os.replace(partial, out)
+        print(f"integration_figures: wrote {out} from {label}")
     return 0
 
 
