@@ -54,7 +54,7 @@ def utilization(text, settings):
 
 
 def pin_side(text, settings):
-    pattern = r"^(\s+- fill_data\\?\[0\\?\] \+ NET [^;]*?\+ PLACED \( )-?\d+( -?\d+ \) )\S+( ;)"
+    pattern = r"^(\s+- fill_data\\?\[0\\?\] \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )-?\d+( -?\d+ \) )\S+( ;)"
     return re.sub(pattern, rf"\g<1>{die[2]}\g<2>W\g<3>", text, count=1, flags=re.M | re.S), settings
 
 
