@@ -87,7 +87,7 @@ Stations
      - 49
      - west register, 6.0
      - middle register, 140.0, then east register, 273.0
-     - M6
+     - M4, M6 (the pins alternate by bit)
      - one per hop
 
 The fill write bus is 256 bits of mark words, the 10-bit line index (eight
@@ -99,6 +99,22 @@ its pin channel to the bank mux register, so it grows by 64 bits at each
 pin channel on its way east. From the bank mux register it is the two
 64-bit words of the window and their two valid bits. The redirect is 48
 address bits and a valid bit.
+
+The redirect runs straight across the block. Its pins stand at the same
+heights on the west and east edges, 43.98 to 53.20 um (the specification,
+Floorplan, Pin plan), which is the south part of the central channel, so
+its three stations stand in the channel at the height of the pins and
+the bus needs no jog over the macro rows. Bit ``i`` has its pins on M4
+where ``i`` is even and on M6 where it is odd, on both edges. Between the
+stations the router takes M4 or M6 for each bit; the plan does not bind a
+bit to its pins' layer there.
+
+The fill-done output registers (``fill_done`` and ``fill_done_line``) share
+the east station at 264.0, beside their pins at the south of the channel
+on the east edge. They are no bus station, but without a place the first
+layout on the pin plan drew them 85 um west, beside the keep-out, towards
+the logic that loads them, and their output paths lost 134 ps against
+release 1.0.
 
 The placement holds each station's registers within 6 um of its position
 by a placement region, and ``flow/stations.tcl`` keeps the same table for

@@ -264,8 +264,10 @@ flow of the floorplan and the neighbour on that side:
 - West edge, from south to north: the redirect in from branch execution,
   the fill bus from the L2 interface, then AHB-Lite with ``hclk`` at its
   south end. The fill pipeline fills the whole west region, so the fill
-  bus need not face the central channel, and AHB-Lite keeps the north end,
-  beside the fabric registers.
+  bus need not face the central channel. AHB-Lite keeps the north end of
+  the edge, as in release 1.0; its registers stand beside
+  the core control in the north-east, and its budget of 1.1 ns in a
+  2.5 ns cycle covers the distance.
 - East edge, from south to north: fill done, the redirect out, the fetch
   request, then the marks to the decoder. The fetch request enters beside
   the request register in the central channel; the marks leave above it,

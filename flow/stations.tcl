@@ -9,6 +9,7 @@ set stations {
   bank_mux        {x 242.0 registers {^u_mark_banks\.(rd_word0|rd_word1|rd_chunk_ok|rd_valid)(\[|\$)}}
   request         {x 264.0 registers {^u_fetch_align\.(req_valid|req_line|req_next_line|request_address\[[45]\])(\[|\$)}}
   output          {x 264.0 registers {^u_fetch_align\.mark_}}
+  fill_done       {x 264.0 registers {^u_mark_banks\.fill_done(_line)?(\[|\$)}}
   redirect_west   {x 6.0   registers {^u_redirect_pipe\.west_}}
   redirect_middle {x 140.0 registers {^u_redirect_pipe\.middle_}}
   redirect_east   {x 273.0 registers {^u_redirect_pipe\.out_}}

@@ -127,7 +127,9 @@ the 13 rules that stock blocks also break (63,491 on layout_6), glitch
 power, and every path through a macro beyond its typical view.
 After the release run, ``signoff run signoff/pdec.toml --only drc --seed N
 -j 4`` for N = 2, 3 and 4 judged the same GDS, 24 minutes each, and each
-passed with 0 violations (62,692, 62,991 and 62,274 stock-rule markers in
-14 rules). Told apart by the size of each clipped window's GDS, as for
-layout_4, the four draws checked 177 different windows of the die's 377;
+passed with 0 violations. Each of the three reports gives its stock-rule
+markers as lying in 14 rules (62,692, 62,991 and 62,274 markers); the
+release run's report gives 13 rules (63,491 markers), as stated above.
+Told apart by the size of each clipped window's GDS, as for layout_4, the
+four draws checked 177 different windows of the die's 377;
 the other 200 were not checked on layout_6.
