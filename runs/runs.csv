@@ -34,3 +34,16 @@ layout_6,leakage,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 
 layout_6,final,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),63925,8784.2,20.2,0.0,21.3,35 over derated (0 over tracks),0,20.7,20.8,462,1.2,,
 layout_6,signoff,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),63925,8784.2,,,,,0,20.7,20.8,462,1.2,2.09,"SIGNOFF PASS by make signoff on a clean clone of 471e5d3, the record compared (see signoff_5)"
 layout_6,signoff,5548786 (47868 synthesized; spare cells; ECO margin 20 ps from 8f21968; views committed at 471e5d3),63925,8784.2,,,,,0,20.7,20.8,462,1.2,2.09,"SIGNOFF PASS by signoff run --release on the same build, 30 checks, lock compared (see signoff_5)"
+layout_7,place,596c7a4 (47868 synthesized; pin plan; spare cells; ECO margin 20 ps),,,1.2,0.0,-8.8,,,,,,,,placement repair skipped: no negative slack
+layout_7,global_route,596c7a4 (47868 synthesized; pin plan; spare cells; ECO margin 20 ps),,,,,,34 over derated (0 over tracks),,,,,,,
+layout_7,eco,596c7a4 (47868 synthesized; pin plan; spare cells; ECO margin 20 ps),,,25.7,0.0,22.0,,0,,,,,,closed over the margins
+layout_7,leakage,596c7a4 (47868 synthesized; pin plan; spare cells; ECO margin 20 ps),,,20.1,0.0,22.0,,,,,,,,"7,693 cells one Vt up"
+layout_7,final,596c7a4 (47868 synthesized; pin plan; spare cells; ECO margin 20 ps),63262,8711.7,20.1,0.0,22.0,34 over derated (0 over tracks),0,,,462,,,slew 208 ps on one pin (leakage swap); electrical fails
+layout_7,final,596c7a4 (47868 synthesized; pin plan; spare cells; ECO margin 20 ps) + c5f3763 (leakage stage holds the slew limit),63262,8711.7,20.1,0.0,22.0,34 over derated (0 over tracks),0,10.9,21.5,462,1.1,2.09,"SIGNOFF PASS by signoff run --record (signoff_7), superseded: fill-done registers 85 um from their pins"
+layout_8,place,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),,,-62.5,-146.5,-8.4,,,,,,,,placement repair ran: +51.2 ps after it (parity tree before it)
+layout_8,cts,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),,,36.7,0.0,19.2,,,,,,,,
+layout_8,global_route,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),,,7.2,0.0,18.4,33 over derated (0 over tracks),,,,,,,
+layout_8,eco,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),,,27.7,0.0,22.1,,0,,,,,,closed over the margins
+layout_8,leakage,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),,,20.0,0.0,22.1,,,,,,,,"6,249 cells one Vt up"
+layout_8,final,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),62853,8742.1,20.0,0.0,22.1,33 over derated (0 over tracks),0,9.9,21.5,462,0.9,,
+layout_8,signoff,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),62853,8742.1,,,,,0,9.9,21.5,462,0.9,2.09,"SIGNOFF PASS by signoff run --record (signoff_8), 29 checks; runs/signoff.csv renewed"
