@@ -146,10 +146,10 @@ Open or weak, each with its reason:
 - Opcode values at window bytes 32 to 45 (the lookahead) are reached by one
   prefix run per line, so the case lines do not put every opcode value at
   every lookahead position.
-- DRC ran on 241 of the die's 377 windows on layout_8 (the release runs'
-  draw and the draws of seeds 2 to 11, each with 0 violations); the other
-  136 were not checked, 93 of them over the macro rows. Each draw added
-  few new windows (6 for the last); the windows are listed in
+- DRC ran on 259 of the die's 377 windows on layout_8 (the release runs'
+  draw and the draws of seeds 2 to 14, each with 0 violations); the other
+  118 were not checked, 81 of them over the macro rows. Each draw added
+  few new windows (4 to 8 for the last four); the windows are listed in
   `runs/drc_windows_layout_8.txt` (`runs/signoff_8.rst`).
 - The fakeram view is typical only, so every figure on a path through a
   macro is an estimate. The kit's extraction rules hold one corner, so the
