@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Generates the table of layout_7.rst: release 1.0's layout against release 1.1's, figure by figure.
+"""Generates the table of layout_8.rst (layout_8_figures.rst): release 1.0's layout against release 1.1's,
+figure by figure.
 
 Each layout is LABEL=BUILD,SIGNOFF,STATIONS: the build folder of the layout, the folder of a sign-off
 run on it (report.json and timing/), and the station table that the layout was built with. The
@@ -61,7 +62,7 @@ def figures_of(text, prefix="FIGURE "):
     return found
 
 
-def port_slacks(tsv, check, ports):
+def port_slacks(tsv, check):
     """worst slack of each group over sign-off's rows; the ports of each group that its rows name"""
     worst = {}
     seen = {}
@@ -85,7 +86,7 @@ def port_slacks(tsv, check, ports):
 
 
 def edge_overflow(report, die_width):
-    """gcell edges over capacity in the global route's last report, and those within the band of each pin edge"""
+    """gcells over the derated capacity in the global route's last report, and those within the band of each pin edge"""
     text = Path(report).read_text()
     entries = re.findall(r"capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
     need(len(entries) == text.count("violation type:"), f"{report}: unread entries")
@@ -113,8 +114,8 @@ def layout_figures(label, build, signoff, stations):
     need(offsets, f"{label}: no station offsets")
     worst_station = max(offsets, key=lambda name: abs(offsets[name]))
     redirect_wire = sum(value for name, value in station.items() if name.startswith("bus_redirect_wire_"))
-    setup, setup_seen = port_slacks(signoff / "timing" / "func" / "SS" / "sta.tsv", "max", None)
-    hold, hold_seen = port_slacks(signoff / "timing" / "func" / "FF" / "sta.tsv", "min", None)
+    setup, setup_seen = port_slacks(signoff / "timing" / "func" / "SS" / "sta.tsv", "max")
+    hold, hold_seen = port_slacks(signoff / "timing" / "func" / "FF" / "sta.tsv", "min")
     total, west, east = edge_overflow(build / "reports" / "congestion.rpt", figures["die_width_um"])
     return {
         "place": place["before_repair_setup_wns_ps"],
