@@ -199,8 +199,9 @@ when ``c`` = 3. ``fetch_next_line`` is used only when ``c`` = 3.
 Edge      Event
 ========= ================================================================
 0         Request accepted.
-2         SRAM access. The line valid bits and ``CTRL.enable`` are
-          sampled here, before any update made at this edge.
+2         SRAM access. The line valid bits, ``CTRL.enable`` and
+          ``CTRL.marks_off`` are sampled here, before any update made at
+          this edge.
 6         ``mark_valid`` and the marks are sampled by the decoder (they are
           high in the cycle that ends at edge 6).
 ========= ================================================================
@@ -211,8 +212,9 @@ would use (two edges later) is free of a fill write and of a debug read.
 Outside those cycles and reset, ``fetch_ready`` is high, so one request is
 accepted every cycle.
 
-A chunk is valid when its line's valid bit is set, ``CTRL.enable`` is 1
-and its stored word has even parity. For a valid chunk the port shows:
+A chunk is valid when its line's valid bit is set, ``CTRL.enable`` is 1,
+``CTRL.marks_off`` is 0 and its stored word has even parity, each as the
+core sees it at edge 2. For a valid chunk the port shows:
 
 * ``mark_start``: the chunk's start bits, at window bits 15:0 for the
   first chunk and 31:16 for the second. Bits of the first chunk below
@@ -232,7 +234,8 @@ For a chunk that is not valid, its start bits, both slots and its
 overflow bit are all 0.
 
 A chunk whose valid bit is set and whose parity fails sets the sticky
-``STATUS.parity_error``, also while the core sees enable at 0. Parity of a chunk whose valid bit is clear is not
+``STATUS.parity_error``, also while the core sees enable at 0 or
+marks_off at 1. Parity of a chunk whose valid bit is clear is not
 checked, because the SRAMs hold random data at power-up.
 
 Mark word
@@ -277,7 +280,8 @@ Offset  Name            Access  Fields
 ======= =============== ======= ===========================================
 0x000   ``CTRL``        RW      [0] enable (reset 1), [1] invalidate (write
                                 1 to invalidate all lines, reads 0), [2]
-                                parity_inject (reset 0)
+                                parity_inject (reset 0), [3] marks_off
+                                (reset 0, from release 1.2)
 0x004   ``STATUS``      R, W1C  [0] core_in_reset (read only), [1] busy
                                 (read only), [2] parity_error (sticky,
                                 write 1 to clear)
@@ -297,12 +301,26 @@ response and changes nothing. A write to ``CTRL``, ``STATUS`` or
 ``DBG_SEL`` has at least one wait state, because its data decides whether
 it makes a request into the core.
 
-``CTRL.enable`` and ``CTRL.parity_inject`` reach the core through
-synchronizers. While the core sees enable at 0, fills are accepted and
-dropped and every fetch returns no valid chunk. A change of enable from 0
-to 1 invalidates all lines. While the core sees parity_inject at 1, every
-mark word written gets its parity bit inverted. Both take effect within
-five core cycles after the data phase of their write.
+``CTRL.enable``, ``CTRL.parity_inject`` and ``CTRL.marks_off`` reach the
+core through synchronizers, one for each field. While the core sees
+enable at 0, fills are accepted and dropped and every fetch returns no
+valid chunk. A change of enable from 0 to 1 invalidates all lines. While
+the core sees parity_inject at 1, every mark word written gets its parity
+bit inverted. Each field takes effect within five core cycles after the
+data phase of its write, and a change seen by the core after that takes
+effect at the next edge 2 of a fetch.
+
+``CTRL.marks_off`` exists from release 1.2, and bit 3 reads 0 and ignores
+writes in earlier releases. While the core sees marks_off at 1, every
+fetch returns no valid chunk (``mark_chunk_valid`` is 00, and every start
+bit, slot and overflow bit is 0), and nothing else changes: fills are
+accepted and kept, line valid bits are set, ``fill_done``, debug reads,
+invalidate-all, parity checking, ``fetch_ready`` and every latency are as
+with marks_off at 0. Clearing marks_off invalidates nothing, so the next
+fetch of a line that was filled while it was 1 returns that line's marks.
+The field lets the core run its decoder on its own length decode, for
+example while a suspected mispredecode is examined with debug reads,
+without emptying the array as enable at 0 would.
 
 Requests into the core
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +393,11 @@ A redirect sampled at edge ``e`` would appear in the cycle that ends at
 edge ``e + 3``. It is lost when ``e`` lies from ``a - 2`` to ``r - 1``, and
 passes when it is sampled at edge ``r`` or later.
 
-A core reset clears every pipeline and every line valid bit. It does not
+A core reset clears every pipeline and every line valid bit. It also
+clears the core's copies of the ``CTRL`` fields (``CTRL.enable`` to 1,
+the others to 0). The synchronizers take the fabric's values again from
+edge ``r + 1``, so a fetch accepted at edge ``r + 1`` or later sees
+``CTRL.marks_off`` as the fabric holds it. It does not
 clear the SRAMs. A fill write that has reached the bank registers when the
 reset arrives can still complete, and its line stays invalid. The data
 outputs are not reset. They can change in the cycle that ends at edge
@@ -409,7 +431,9 @@ master must be reset by the same ``hresetn``, so that it does not take
 this as OKAY.
 
 A fabric reset returns ``CTRL`` and ``DBG_SEL`` to their reset values, drops
-a request in flight, and does not touch the core. ``DBG_DATA`` is not
+a request in flight, and does not touch the core. A ``CTRL.marks_off`` at 1
+is returned to 0, and the core sees the 0 within five core cycles after
+the first ``hclk`` edge of the reset. ``DBG_DATA`` is not
 reset. If enable was 0, the reset sets it to 1, which invalidates all
 lines as any change from 0 to 1 does. After a fabric reset no request is
 made into the core for 16 ``hclk`` cycles, and not before the core has
@@ -463,6 +487,11 @@ flight
 Enable 0 and a fill in flight      The fill is dropped.
 Enable 1 to 0 to 1                 All lines invalid; fills in flight
                                    dropped.
+Marks_off 1 and a fill in flight   The fill is kept and its valid bit set.
+                                   Its marks are shown once the core sees
+                                   marks_off at 0.
+Marks_off 1 and invalidate-all     Every line is invalid, as with
+                                   marks_off at 0.
 Core reset mid-traffic             Results due up to edge ``a`` are
                                    shown. Later ones and a transfer
                                    accepted at ``a`` are lost. Normal from
