@@ -366,13 +366,16 @@ check-scan-bad: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 	  grep '^chain 0' $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the check failed as it must'; \
 	else tail -5 $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the shift failed for another reason'; exit 1; fi
 
-# the whole block from a clean checkout: layout to GDS and views, the own checks on the routed layout, then sign-off
+# the whole block from a clean checkout: release 1.1's layout to GDS and views, the own checks on the routed
+# layout and sign-off, then release 1.2's ECO on that database and its sign-off
 .PHONY: signoff
 signoff: layout
 	$(MAKE) check-floorplan check-reset check-reset-ports
 	$(MAKE) check-stations check-layout check-scan LAYOUT_STAGE=routed
 	$(MAKE) check-views check-views-bad
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-eco-start-bad
+	$(MAKE) eco-signoff
 
 # unit benches, each at both window sizes where it has them
 UNIT := $(BUILD)/unit
@@ -402,3 +405,145 @@ unit: $(UNIT)/fakeram_256x64.v
 	done
 	$(call simulate,$(UNIT)/control.f,ctrl_handshake_tb,) > $(UNIT)/control.log 2>&1 || { tail -5 $(UNIT)/control.log; exit 1; }
 	tail -1 $(UNIT)/control.log
+
+# release 1.2: a metal-only ECO on release 1.1's routed database
+ECO := pdec_eco1
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.v model/*.py tests/cases/*.hex))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+.PHONY: eco-src eco-synth eco-equivalence
+
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_BUILD)/synth.v
+eco-equivalence: $(ECO_BUILD)/equivalence.pass
+
+# the patches of eco/ applied to a copy of the sources, with a design file that names the copy
+$(ECO_BUILD)/src.sum: $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py FORCE
+	$(call inputs_sum)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+# the patched RTL, synthesized with the base's script and constraints
+$(ECO_BUILD)/synth.sum: $(ECO_SRC)/design.json $(SDC_FILES) $(TOOL_FILES) FORCE
+	$(call inputs_sum,$(ECO_RTL_FILES))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
+	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_BUILD)/rtl.f
+	/usr/bin/time -f 'synth: %e s' $(call synthesize,$(ECO_BUILD)/rtl.f,$(FLOW_SDC),$@,$(ECO_BUILD)/synth_stages,$(ECO_BUILD)/reports) > $(ECO_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	@tail -1 $(ECO_BUILD)/synth.log
+	@grep -h '^cells\|^area\|^registers' $(ECO_BUILD)/reports/synth_results.txt
+
+# the ECO's synthesized netlist against the patched RTL
+$(ECO_BUILD)/equivalence.sum: $(ECO_BUILD)/synth.v $(TOOL_FILES) FORCE
+	$(call inputs_sum,$(ECO_RTL_FILES))
+
+$(ECO_BUILD)/equivalence.pass: $(ECO_BUILD)/equivalence.sum
+	rm -f $@
+	/usr/bin/time -f 'equivalence: %e s' $(call equivalence,$(ECO_BUILD),$(ECO_BUILD)/synth.v,$(ECO_BUILD)/synth_stages,$(ECO_RTL_FILES)) > $(ECO_BUILD)/equivalence.log 2>&1 \
+	  || { tail -5 $(ECO_BUILD)/equivalence.log; exit 1; }
+	@tail -2 $(ECO_BUILD)/equivalence.log
+	touch $@
+
+# release 1.1's routed DEF, rebuilt by the frozen RTL and scripts, is the released one byte for byte
+ECO_START_SHA := eco/release_1.1_final_def.sha256
+def_matches = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cat $(ECO_START_SHA))"
+.PHONY: eco-start check-eco-start-bad eco eco-timing eco-gds eco-views eco-layout eco-views-commit eco-check-views eco-check-scan eco-signoff
+
+eco-start: $(ECO_BUILD)/start.pass
+
+$(ECO_BUILD)/start.pass: $(BUILD)/final.odb $(ECO_START_SHA)
+	@mkdir -p $(@D)
+	rm -f $@
+	@if $(call def_matches,$(BUILD)/final.def); then echo 'eco-start: the routed DEF is release 1.1'"'"'s'; \
+	else echo 'eco-start: the routed DEF differs from release 1.1'"'"'s, so the ECO has no start'; exit 1; fi
+	touch $@
+
+# the same comparison on a copy of the DEF with one byte changed must fail
+check-eco-start-bad: $(BUILD)/final.odb $(ECO_START_SHA)
+	mkdir -p $(ECO_BUILD)/start_bad
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; open(sys.argv[2], 'wb').write(data)" \
+	  $(BUILD)/final.def $(ECO_BUILD)/start_bad/final.def
+	! cmp -s $(BUILD)/final.def $(ECO_BUILD)/start_bad/final.def
+	@if $(call def_matches,$(ECO_BUILD)/start_bad/final.def); then echo 'check-eco-start-bad: a changed byte passed'; exit 1; \
+	else echo 'check-eco-start-bad: the comparison failed on one changed byte as it must'; fi
+
+# the ECO on release 1.1's routed database: spare cells joined, their nets rerouted, checks and timing
+$(ECO_BUILD)/eco1.sum: $(BUILD)/final.odb $(ECO_BUILD)/start.pass $(SETUP) flow/eco1.tcl $(SDC_FILES) $(TOOL_FILES) FORCE
+	$(call inputs_sum)
+
+eco: $(ECO_BUILD)/final.odb
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco1.sum
+	BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(BUILD)/final.odb /usr/bin/time -f 'eco1: %e s' $(call layout,flow/eco1.tcl,$(ECO_BUILD)/eco1.log) > /dev/null \
+	  || { tail -3 $(ECO_BUILD)/eco1.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco1_figures.txt
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.odb
+
+# parasitics as sign-off extracts them, and the flow's view against them on the worst and the new paths
+eco-timing: $(ECO_BUILD)/reports/eco1_paths.txt
+$(ECO_BUILD)/final_rcx.spef: $(ECO_BUILD)/final.odb flow/eco1_extract.tcl
+	BUILD_DIR=$(ECO_BUILD) /usr/bin/time -f 'eco1 extraction: %e s' openroad -threads $(THREADS) -no_init -exit flow/eco1_extract.tcl \
+	  > $(ECO_BUILD)/eco1_extract.log 2>&1 || { tail -3 $(ECO_BUILD)/eco1_extract.log; exit 1; }
+
+$(ECO_BUILD)/reports/eco1_paths.txt: $(ECO_BUILD)/final_rcx.spef flow/eco1_timing.tcl
+	BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(ECO_BUILD)/final.odb /usr/bin/time -f 'eco1 timing: %e s' $(call layout,flow/eco1_timing.tcl,$(ECO_BUILD)/eco1_timing.log) > /dev/null \
+	  || { tail -3 $(ECO_BUILD)/eco1_timing.log; exit 1; }
+
+eco-gds: $(ECO_BUILD)/final.gds
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/merge_gds.py
+	/usr/bin/time -f 'eco1 gds: %e s' klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_BUILD)/final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fakeram_256x64' \
+	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/gds.log; exit 1; }
+	@grep '^merge_gds' $(ECO_BUILD)/gds.log
+
+# hand-off views of release 1.2, each corner in a session of its own, the floorplan's settings for the abstract
+eco-views: $(ECO_BUILD)/views/pdec_ss.lib $(ECO_BUILD)/views/pdec_ff.lib $(ECO_BUILD)/views/pdec.lef $(ECO_BUILD)/views/pdec.gds
+
+$(ECO_BUILD)/views/pdec_ss.lib: $(ECO_BUILD)/final.odb flow/views.tcl scripts/post_views.py $(SDC_FILES)
+	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views VIEW_CORNER=slow /usr/bin/time -f 'eco1 views slow: %e s' \
+	  $(call layout,flow/views.tcl,$(ECO_BUILD)/views_slow.log) > /dev/null
+	@grep '^views:' $(ECO_BUILD)/views_slow.log
+	python3 scripts/post_views.py lib $@
+
+$(ECO_BUILD)/views/pdec_ff.lib: $(ECO_BUILD)/final.odb flow/views.tcl scripts/post_views.py $(SDC_FILES)
+	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views VIEW_CORNER=fast /usr/bin/time -f 'eco1 views fast: %e s' \
+	  $(call layout,flow/views.tcl,$(ECO_BUILD)/views_fast.log) > /dev/null
+	python3 scripts/post_views.py lib $@
+
+$(ECO_BUILD)/abstract.lef $(ECO_BUILD)/reports/views_keepout.txt $(ECO_BUILD)/views/pdec.v: $(ECO_BUILD)/views/pdec_ss.lib
+
+$(ECO_BUILD)/views/pdec.lef: $(ECO_BUILD)/views/pdec_ss.lib scripts/post_views.py
+	python3 scripts/post_views.py lef $(ECO_BUILD)/abstract.lef $@ --settings $(BUILD)/floorplan.json --contents $(ECO_BUILD)/reports/views_keepout.txt
+
+$(ECO_BUILD)/views/pdec.gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-layout: eco-gds eco-views eco-timing
+
+eco-views-commit: $(ECO_BUILD)/views/pdec.lef $(ECO_BUILD)/views/pdec_ss.lib $(ECO_BUILD)/views/pdec_ff.lib
+	mkdir -p $(VIEWS_COMMITTED)/eco1
+	cp $^ $(VIEWS_COMMITTED)/eco1/
+
+eco-check-views: $(ECO_BUILD)/views/pdec.lef $(ECO_BUILD)/views/pdec_ss.lib $(ECO_BUILD)/views/pdec_ff.lib
+	python3 scripts/check_views.py --def $(ECO_BUILD)/final.def --settings $(BUILD)/floorplan.json \
+	  --lef $(ECO_BUILD)/views/pdec.lef --lib $(ECO_BUILD)/views/pdec_ss.lib --lib $(ECO_BUILD)/views/pdec_ff.lib
+
+# scan shift through the ECO's chains, three flops longer
+eco-check-scan: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
+	python3 tests/scan_shift/setup_run.py $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_shift
+	$(call simulate_netlist,$(ECO_BUILD)/scan_shift/run.f,scan_shift_tb,) > $(ECO_BUILD)/scan_shift/run.log 2>&1; \
+	  status=$$?; grep '^chain\|scan shift' $(ECO_BUILD)/scan_shift/run.log; exit $$status
+
+# release 1.2 from a clean checkout, after release 1.1's sign-off
+eco-signoff: eco-src eco-synth eco-equivalence eco-layout eco-check-scan eco-check-views
+	signoff run signoff/$(ECO).toml
