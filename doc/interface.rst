@@ -306,9 +306,11 @@ core through synchronizers, one for each field. While the core sees
 enable at 0, fills are accepted and dropped and every fetch returns no
 valid chunk. A change of enable from 0 to 1 invalidates all lines. While
 the core sees parity_inject at 1, every mark word written gets its parity
-bit inverted. Each field takes effect within five core cycles after the
-data phase of its write, and a change seen by the core after that takes
-effect at the next edge 2 of a fetch.
+bit inverted. Each field is seen by the core within five core cycles after
+the ``hclk`` edge that ends the data phase of its write, and decides every
+fetch whose edge 2 comes later. Each field has a synchronizer of its own,
+so fields changed in one write can reach the core at different edges, and
+the core sees enable one edge after the other fields.
 
 ``CTRL.marks_off`` exists from release 1.2, and bit 3 reads 0 and ignores
 writes in earlier releases. While the core sees marks_off at 1, every
@@ -492,6 +494,12 @@ Marks_off 1 and a fill in flight   The fill is kept and its valid bit set.
                                    marks_off at 0.
 Marks_off 1 and invalidate-all     Every line is invalid, as with
                                    marks_off at 0.
+Enable and marks_off from 1 to 0   The core can see marks_off at 0 for
+in one write                       one or two edges before it sees
+                                   enable at 0, so up to two fetches
+                                   between can return the stored marks
+                                   of valid lines. To avoid them, write
+                                   enable 0 first.
 Core reset mid-traffic             Results due up to edge ``a`` are
                                    shown. Later ones and a transfer
                                    accepted at ``a`` are lost. Normal from
