@@ -528,7 +528,22 @@ $(ECO_BUILD)/views/pdec.gds: $(ECO_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-eco-layout: eco-gds eco-views eco-timing
+# the nets, layers and DRC windows that the ECO changed against release 1.1's DEF
+$(ECO_BUILD)/reports/eco1_changes.txt: $(ECO_BUILD)/final.odb $(BUILD)/final.odb scripts/eco_changes.py
+	python3 scripts/eco_changes.py $(BUILD)/final.def $(ECO_BUILD)/final.def --windows $(ECO_BUILD)/changed_windows.txt > $@.new
+	mv $@.new $@
+	@grep '^special nets\|^nets added\|^layers and vias\|^windows that' $@
+
+eco-layout: eco-gds eco-views eco-timing $(ECO_BUILD)/reports/eco1_changes.txt
+
+# tables of the ECO's run record from both releases' sign-off runs, named by RUN, for example RUN='signoff_10'
+ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
+RELEASE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+.PHONY: eco-figures
+eco-figures: $(ECO_BUILD)/reports/eco1_changes.txt $(ECO_BUILD)/reports/eco1_paths.txt
+	@if [ -z '$(RUN)' ]; then echo 'eco-figures: give RUN'; exit 1; fi
+	cd runs && python3 eco1_figures.py --before ../$(RELEASE_SIGNOFF_OUT) --after ../$(ECO_SIGNOFF_OUT) --build ../$(ECO_BUILD) \
+	  --run '$(RUN)' --out eco1_figures.rst
 
 eco-views-commit: $(ECO_BUILD)/views/pdec.lef $(ECO_BUILD)/views/pdec_ss.lib $(ECO_BUILD)/views/pdec_ff.lib
 	mkdir -p $(VIEWS_COMMITTED)/eco1
@@ -544,6 +559,21 @@ eco-check-scan: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
 	$(call simulate_netlist,$(ECO_BUILD)/scan_shift/run.f,scan_shift_tb,) > $(ECO_BUILD)/scan_shift/run.log 2>&1; \
 	  status=$$?; grep '^chain\|scan shift' $(ECO_BUILD)/scan_shift/run.log; exit $$status
 
+# the same shift with release 1.1's chain lengths must fail
+.PHONY: eco-check-scan-bad
+eco-check-scan-bad: $(ECO_BUILD)/final.v $(BUILD)/scan_chains.txt
+	python3 tests/scan_shift/setup_run.py $(ECO_BUILD)/final.v $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_bad
+	if $(call simulate_netlist,$(ECO_BUILD)/scan_bad/run.f,scan_shift_tb,) > $(ECO_BUILD)/scan_bad/run.log 2>&1; then \
+	  echo 'eco-check-scan-bad: the shift passed with release 1.1'"'"'s chain lengths'; exit 1; \
+	elif grep -q '^chain 5: .* [1-9][0-9]* wrong' $(ECO_BUILD)/scan_bad/run.log && grep -q '^chain 7: .* [1-9][0-9]* wrong' $(ECO_BUILD)/scan_bad/run.log; then \
+	  grep '^chain [57]' $(ECO_BUILD)/scan_bad/run.log; echo 'eco-check-scan-bad: the check failed on chains 5 and 7 as it must'; \
+	else tail -5 $(ECO_BUILD)/scan_bad/run.log; echo 'eco-check-scan-bad: the shift failed for another reason'; exit 1; fi
+
+# the patched bench, its mutants and coverage on the patched RTL, in CI beside the base's
+.PHONY: eco-bench
+eco-bench: eco-src
+	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco-bench
+
 # release 1.2 from a clean checkout, after release 1.1's sign-off
-eco-signoff: eco-src eco-synth eco-equivalence eco-layout eco-check-scan eco-check-views
+eco-signoff: eco-src eco-synth eco-equivalence eco-layout eco-check-scan eco-check-scan-bad eco-check-views
 	signoff run signoff/$(ECO).toml
