@@ -317,7 +317,7 @@ check-reset-ports-bad: $(BUILD)/reset_ports.f
 signoff-early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(BUILD)/signoff-early
 
-ci: model-test unit bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
+ci: model-test unit bench eco-bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
   check-scan check-scan-bad check-reset check-reset-bad check-reset-ports check-reset-ports-bad signoff-early
 
 # bus stations, layout targets and scan shift, on the placed layout or with LAYOUT_STAGE=routed on the final one
@@ -368,14 +368,17 @@ check-scan-bad: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 
 # the whole block from a clean checkout: release 1.1's layout to GDS and views, the own checks on the routed
 # layout and sign-off, then release 1.2's ECO on that database and its sign-off
-.PHONY: signoff
-signoff: layout
+.PHONY: signoff signoff-base
+signoff: signoff-base
+	$(MAKE) check-eco-start-bad
+	$(MAKE) eco-signoff
+
+# release 1.1 alone
+signoff-base: layout
 	$(MAKE) check-floorplan check-reset check-reset-ports
 	$(MAKE) check-stations check-layout check-scan LAYOUT_STAGE=routed
 	$(MAKE) check-views check-views-bad
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) check-eco-start-bad
-	$(MAKE) eco-signoff
 
 # unit benches, each at both window sizes where it has them
 UNIT := $(BUILD)/unit
@@ -432,7 +435,9 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
 	mv $@.new $@
 
 # the patched RTL, synthesized with the base's script and constraints
-$(ECO_BUILD)/synth.sum: $(ECO_SRC)/design.json $(SDC_FILES) $(TOOL_FILES) FORCE
+$(ECO_RTL_FILES): $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/synth.sum: $(ECO_RTL_FILES) $(SDC_FILES) $(TOOL_FILES) FORCE
 	$(call inputs_sum,$(ECO_RTL_FILES))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
@@ -443,7 +448,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
 	@grep -h '^cells\|^area\|^registers' $(ECO_BUILD)/reports/synth_results.txt
 
 # the ECO's synthesized netlist against the patched RTL
-$(ECO_BUILD)/equivalence.sum: $(ECO_BUILD)/synth.v $(TOOL_FILES) FORCE
+$(ECO_BUILD)/equivalence.sum: $(ECO_BUILD)/synth.v $(ECO_RTL_FILES) $(TOOL_FILES) FORCE
 	$(call inputs_sum,$(ECO_RTL_FILES))
 
 $(ECO_BUILD)/equivalence.pass: $(ECO_BUILD)/equivalence.sum

@@ -321,6 +321,18 @@ resets with no register write. The register map, the access rules and the
 requests that a write makes into the core are given in the Interface
 document, Control registers.
 
+From release 1.2, ``CTRL[3]`` is ``marks_off`` (reset 0 by ``hresetn``).
+While the core sees it at 1, every fetch returns no valid chunk, and
+fills, line valid bits, ``fill_done``, debug reads, invalidate-all,
+parity checking and every latency are as with it at 0, so the core can run
+its decoder on its own length decode without emptying the array. It
+reaches the core through its own synchronizer and takes effect, as enable
+does, within five core cycles after the data phase of its write. Written
+with enable in one write, it can reach the core up to two edges before
+enable, so a write that clears both should clear enable first. The
+Interface document gives the rules (Control registers, Fetch, Where
+requests meet).
+
 Views
 -----
 
@@ -332,6 +344,37 @@ the models into ``views/``. Sign-off compares the committed files with those
 of the build, so they are never edited by hand. The netlist,
 parasitics, constraints and GDS are built in the same folder and are not
 committed.
+
+Release 1.2's views are built from the ECO's layout into
+``build/pdec_eco1/views/`` by ``make eco-views`` and committed under
+``views/eco1/`` by ``make eco-views-commit``; ``views/`` keeps release
+1.1's. Against release 1.1, the abstract is the same file byte for byte:
+the pins, the VDD and VSS pins and the obstructions did not move. Both
+models have the same pins and arcs. The arcs whose values moved by more
+than 5 ps are the fabric inputs whose paths the ECO lengthened, and one
+output (``scripts/liberty_changes.py`` on the committed views, largest
+change of any table value):
+
+================================= ============== ==============
+Arc                               SS             FF
+================================= ============== ==============
+``hwdata[3]`` setup to ``hclk``   49.3 ps        25.3 ps
+``haddr[4]`` to ``haddr[11]``     17.5 ps        8.4 ps
+setup
+``hresetn`` setup                 10.3 ps        under 5 ps
+``hwdata[3]`` hold                10.0 ps        under 5 ps
+``haddr[0]``, ``haddr[1]``,       6.5 to 8.5 ps  under 5 ps
+``haddr[3]`` setup
+``haddr[5]`` to ``haddr[11]``     8.0 ps         7.4 ps
+hold
+``hrdata[2]`` clock to output     10.9 ps        under 5 ps
+================================= ============== ==============
+
+The setup arcs grew and the hold arcs fell. ``hwdata[3]`` now also loads
+``CTRL.marks_off``, and the address bits reach the new read-back gate of
+``hrdata[3]``. The largest setup figure, ``hwdata[3]`` at SS, is 93 to 172
+ps over its table against the 1.1 ns that the fabric's budget leaves the
+block.
 
 =============== ======================================================= =========
 File            Content                                                 Committed

@@ -306,8 +306,10 @@ core through synchronizers, one for each field. While the core sees
 enable at 0, fills are accepted and dropped and every fetch returns no
 valid chunk. A change of enable from 0 to 1 invalidates all lines. While
 the core sees parity_inject at 1, every mark word written gets its parity
-bit inverted. Each field is seen by the core within five core cycles after
-the ``hclk`` edge that ends the data phase of its write, and decides every
+bit inverted. A ``CTRL`` write changes its fields at the first ``hclk`` edge
+of its data phase, with or without bit 1. Each field is seen by the core
+within five core cycles after the ``hclk`` edge that ends the data phase of
+its write, and decides every
 fetch whose edge 2 comes later. Each field has a synchronizer of its own,
 so fields changed in one write can reach the core at different edges, and
 the core sees enable one edge after the other fields.

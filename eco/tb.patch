@@ -183,10 +183,11 @@
          close_sweep(dp_enable_sweep, now + 6.0 * period_ns);
          close_sweep(dp_sweep, outcome == 0 ? now : now + 10.0 * period_ns);
        end
-@@ -1368,10 +1404,14 @@
+@@ -1368,10 +1404,15 @@
      real now;
      now = fabric_time(edge_index);
      if (dp_kind == DP_REQUEST || dp_kind == DP_REQUEST_ERROR2) end_request(edge_index, 2);
++    // a CTRL write cut here may already have set marks_off
 +    if (hrst_prev && dp_kind == DP_WRITE_WAIT && dp_addr == ADDR_CTRL)
 +      close_change(dp_marks_off_id, now + 5.0 * period_ns, 0);
      dp_kind = DP_NONE;
@@ -198,7 +199,7 @@
        ctrl_known = 1;
      end
      dbg_sel = '0;
-@@ -1409,6 +1449,9 @@
+@@ -1409,6 +1450,9 @@
      if (dp_addr == ADDR_CTRL) begin
        set_enable(hwdata_phase[0], fabric_time(dp_start), now + 6.0 * period_ns, id);
        set_inject(hwdata_phase[2], fabric_time(dp_start), now + 6.0 * period_ns, id);
@@ -208,7 +209,7 @@
      end
    endfunction
  
-@@ -1460,6 +1503,9 @@
+@@ -1460,6 +1504,9 @@
            start_request(edge_index, hwdata);
          end else if (dp_addr == ADDR_CTRL || dp_addr == ADDR_STATUS) begin
            dp_kind = DP_WRITE_WAIT;
@@ -218,7 +219,7 @@
          end else begin
            dp_kind = DP_WRITE_PLAIN;
          end
-@@ -1993,6 +2039,91 @@
+@@ -1993,6 +2040,93 @@
      if (dp_kind != DP_REQUEST) fail("the request's data phase did not start");
    endtask
  
@@ -237,8 +238,8 @@
 +    core_cycles(FETCH_LATENCY + 2);
 +  endtask
 +
-+  // a request whose edge 2 comes before the change starts shows the old value and one after the
-+  // five-cycle window the new, and inside the window either, but never the old one once the new was seen
++  // a request whose edge 2 comes before the change shows the old chunks and one after the five-cycle
++  // window the new ones, and inside the window either, but never the old ones again once the new were seen
 +  function automatic void check_crossing(string where, real t_start, real t_end, logic [1:0] old_chunks,
 +                                         logic [1:0] new_chunks);
 +    int  counts [3];
@@ -269,24 +270,24 @@
 +        counts[1]++;
 +        if (seen !== old_chunks && seen !== new_chunks)
 +          fail($sformatf("%s: request of edge %0d shows chunks %b inside the window", where, probe_edges[item], seen));
-+        else if (changed && seen === old_chunks)
++        else if (changed && seen === old_chunks && old_chunks !== new_chunks)
 +          fail($sformatf("%s: request of edge %0d went back to chunks %b", where, probe_edges[item], seen));
-+        if (seen === new_chunks && !changed) first_new = moment;
-+        if (seen === new_chunks) changed = 1;
++        if (seen === new_chunks && old_chunks !== new_chunks && !changed) begin
++          first_new = moment;
++          changed = 1;
++        end
 +      end
 +    end
 +    check_count++;
 +    if (counts[0] == 0 || counts[1] == 0 || counts[2] == 0)
 +      fail($sformatf("%s: %0d requests before the change, %0d inside its window and %0d after", where, counts[0],
 +                     counts[1], counts[2]));
-+    if (first_new < NEVER)
-+      $display("%s: %0d requests before, %0d inside the window, %0d after, the new value first at an edge 2 %0.2f ns after the change ended",
-+               where, counts[0], counts[1], counts[2], first_new - t_end);
-+    else
-+      $display("%s: %0d requests before, %0d inside the window, %0d after", where, counts[0], counts[1], counts[2]);
++    $display("%s: %0d requests before, %0d inside the window, %0d after", where, counts[0], counts[1], counts[2]);
++    if (first_new < NEVER) $display("%s: first new value at an edge 2 %0.2f ns after the change ended", where, first_new - t_end);
 +  endfunction
 +
-+  task automatic ctrl_write_across(logic [9:0] lines[$], logic [31:0] value, logic [1:0] old_chunks, logic [1:0] new_chunks);
++  task automatic ctrl_write_across(logic [9:0] lines[$], logic [31:0] value, logic [1:0] old_chunks,
++                                   logic [1:0] new_chunks);
 +    probe_stream(lines, 64);
 +    core_cycles(12);
 +    reg_write(ADDR_CTRL, value);
@@ -294,12 +295,14 @@
 +    check_crossing($sformatf("CTRL write of %h", value), ctrl_write_start, ctrl_write_end, old_chunks, new_chunks);
 +  endtask
 +
-+  task automatic fabric_reset_across(logic [9:0] lines[$], int length, logic [1:0] old_chunks, logic [1:0] new_chunks);
++  task automatic fabric_reset_across(logic [9:0] lines[$], int length, logic [1:0] old_chunks,
++                                     logic [1:0] new_chunks);
 +    probe_stream(lines, 64);
 +    core_cycles(12);
 +    fabric_reset(length);
 +    probe_stream_end();
-+    check_crossing($sformatf("%0d-cycle fabric reset", length), fabric_reset_time, fabric_reset_time, old_chunks, new_chunks);
++    check_crossing($sformatf("%0d-cycle fabric reset", length), fabric_reset_time, fabric_reset_time, old_chunks,
++                   new_chunks);
 +  endtask
 +
 +  task automatic fill_some(logic [9:0] lines[$], int indexes[$], int first, int count);
@@ -310,7 +313,7 @@
    // tests
  
    // saturated fills, a fill-free fetch stream, then mixed traffic
-@@ -2388,6 +2519,35 @@
+@@ -2388,6 +2522,35 @@
      test_mode = 1'b0;
      background_stop = 1;
      while (!background_done) @(fabric_step);
@@ -346,7 +349,7 @@
    endtask
  
    // a fabric reset that begins when the data phase has reached the given kind
-@@ -2566,6 +2726,31 @@
+@@ -2566,6 +2729,31 @@
      core_cycles(2);
      fabric_cycles(8);
      status_bit(0, 1'b0);
@@ -378,7 +381,7 @@
      fetch_mode = FETCH_OFF;
      other_ready_percent = 100;
    endtask
-@@ -2680,6 +2865,15 @@
+@@ -2680,6 +2868,15 @@
      // writable fields only
      reg_write(ADDR_CTRL, 32'hFFFF_FFFD);
      reg_read(ADDR_CTRL, data);
@@ -394,7 +397,7 @@
      expect_value("CTRL", data, 32'h5);
      reg_write(ADDR_CTRL, 32'h1);
      reg_read(ADDR_CTRL, data);
-@@ -2724,6 +2918,13 @@
+@@ -2724,6 +2921,13 @@
        bus_transfer(1, ADDR_STATUS, 32'h4, resp, data, 3'(size));
        expect_value($sformatf("response of a write of size %0d", size), resp, 1);
      end
@@ -408,7 +411,7 @@
      reg_read(ADDR_CTRL, data);
      expect_value("CTRL after error responses", data, 32'h1);
      reg_read(ADDR_DBG_SEL, data);
-@@ -2771,10 +2972,257 @@
+@@ -2771,10 +2975,283 @@
      fabric_cycles(20);
      reg_read(ADDR_STATUS, data);
      expect_value("STATUS when idle", data, 32'h0);
@@ -541,6 +544,7 @@
 +  task automatic marks_off_enable(logic [9:0] lines[$], int indexes[$]);
 +    logic [31:0] data;
 +    int          pulses;
++    int          shown;
 +
 +    // one write
 +    fill_some(lines, indexes, 0, 8);
@@ -605,6 +609,31 @@
 +    expect_chunks(lines[5], lines[6], 6'd48, 2'b10);
 +    expect_chunks(lines[6], lines[6], 6'd0, 2'b11);
 +
++    // both from 1 to 0 in one write: marks_off can reach the core first, so up to two requests
++    // between may show the stored marks, and none when enable is written 0 first
++    fill_some(lines, indexes, 0, 8);
++    reg_write(ADDR_CTRL, 32'h9);
++    settle();
++    probe_stream('{lines[0], lines[1], lines[2], lines[3]}, 64);
++    core_cycles(12);
++    reg_write(ADDR_CTRL, 32'h0);
++    probe_stream_end();
++    shown = 0;
++    foreach (probe_results[item]) if (probe_results[item] !== 2'b00) shown++;
++    $display("enable and marks_off from 1 to 0 in one write: %0d requests showed marks", shown);
++    check_count++;
++    if (shown > 2) fail($sformatf("%0d requests showed marks between marks_off and enable falling in one write", shown));
++    reg_write(ADDR_CTRL, 32'h1);
++    settle();
++    fill_some(lines, indexes, 0, 8);
++    reg_write(ADDR_CTRL, 32'h9);
++    settle();
++    reg_write(ADDR_CTRL, 32'h8);
++    settle();
++    ctrl_write_across('{lines[0], lines[1], lines[2], lines[3]}, 32'h0, 2'b00, 2'b00);
++    reg_write(ADDR_CTRL, 32'h1);
++    settle();
++
 +    // back to back, with no time to settle in between
 +    fill_some(lines, indexes, 0, 8);
 +    reg_write(ADDR_CTRL, 32'h8);
@@ -666,7 +695,7 @@
    // enable and invalidate-all against fills in flight
    task automatic test_enable();
      logic [9:0]  lines[$];
-@@ -2877,6 +3325,13 @@
+@@ -2877,6 +3354,13 @@
      settle();
      fill_lines_now(lines, indexes);
      expect_chunks(lines[11], lines[12], 6'd49, 2'b11);
@@ -680,7 +709,7 @@
      fetch_mode = FETCH_OFF;
    endtask
  
-@@ -2971,6 +3426,40 @@
+@@ -2971,6 +3455,40 @@
      core_cycles(4);
      fabric_cycles(6);
      status_bit(2, 1'b0);
@@ -721,7 +750,7 @@
      fetch_mode = FETCH_OFF;
    endtask
  
-@@ -3182,6 +3671,7 @@
+@@ -3182,6 +3700,7 @@
      level_base[LEVEL_INJECT] = TX;
      level_base[LEVEL_PARITY] = TX;
      level_base[LEVEL_CORE_RESET] = TX;
@@ -729,7 +758,7 @@
      change_id = 0;
      sweep_id = 0;
      pending_valid = 0;
-@@ -3191,12 +3681,17 @@
+@@ -3191,12 +3710,17 @@
      edge_log_on = 0;
      fabric_log_on = 0;
      core_reset_end_time = -NEVER;
@@ -747,7 +776,7 @@
      ctrl_known = 0;
      dbg_sel = '0;
      dbg_sel_other = '0;
-@@ -3269,6 +3764,7 @@
+@@ -3269,6 +3793,7 @@
      dp_debug_id = 0;
      dp_sweep = 0;
      dp_enable_sweep = 0;

@@ -9,7 +9,11 @@ boxes that measure 7.5 to 15 um on each side (the vias and lower metals of that 
 A clipped GDS that gives no such box, two GDS of one draw on one square, or a count that differs
 from the report's note stop the script.
 
-  drc_windows.py LABEL=FOLDER ...  (run with a Python that has the klayout module)"""
+With --changed FILE (a "column row" line for each window that holds a changed shape, as
+scripts/eco_changes.py writes it), it also lists which draw first checked each of those windows, and
+those that no draw checked.
+
+  drc_windows.py [--changed FILE] LABEL=FOLDER ...  (run with a Python that has the klayout module)"""
 
 import json
 import math
@@ -54,7 +58,12 @@ def die_of(path):
 
 def main():
     draws = []
-    for argument in sys.argv[1:]:
+    changed = None
+    arguments = sys.argv[1:]
+    if arguments[:1] == ["--changed"]:
+        changed = [tuple(int(value) for value in line.split()) for line in Path(arguments[1]).read_text().splitlines() if line.strip()]
+        arguments = arguments[2:]
+    for argument in arguments:
         label, folder = argument.split("=", 1)
         draws.append((label, Path(folder)))
     if not draws:
@@ -97,6 +106,14 @@ def main():
     for column, row in unchecked:
         print(f"unchecked column {column} row {row}: x {column * step_x:.1f} to {(column + 1) * step_x:.1f}, "
               f"y {row * step_y:.1f} to {(row + 1) * step_y:.1f} um")
+    if changed is not None:
+        if not changed:
+            sys.exit("the list of changed windows is empty")
+        missed = [square for square in changed if square not in checked]
+        print(f"changed windows checked: {len(changed) - len(missed)} of {len(changed)}")
+        for column, row in changed:
+            print(f"changed column {column} row {row}: {checked.get((column, row), 'not checked')}")
+        return 1 if missed else 0
     return 0
 
 
