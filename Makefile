@@ -579,6 +579,12 @@ eco-check-scan-bad: $(ECO_BUILD)/final.v $(BUILD)/scan_chains.txt
 eco-bench: eco-src
 	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco-bench
 
+# layout targets and bus stations on the ECO's routed DEF, with the floorplan's settings
+.PHONY: eco-check-layout
+eco-check-layout: $(ECO_BUILD)/final.def flow/stations.tcl
+	python3 scripts/check_layout.py --def $(ECO_BUILD)/final.def --settings $(BUILD)/floorplan.json --stage routed
+	python3 scripts/check_stations.py --def $(ECO_BUILD)/final.def --plan flow/stations.tcl --stage routed
+
 # release 1.2 from a clean checkout, after release 1.1's sign-off
-eco-signoff: eco-src eco-synth eco-equivalence eco-layout eco-check-scan eco-check-scan-bad eco-check-views
+eco-signoff: eco-src eco-synth eco-equivalence eco-layout eco-check-scan eco-check-scan-bad eco-check-views eco-check-layout
 	signoff run signoff/$(ECO).toml
