@@ -579,6 +579,25 @@ eco-check-scan-bad: $(ECO_BUILD)/final.v $(BUILD)/scan_chains.txt
 eco-bench: eco-src
 	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco-bench
 
+# the kit's DRC deck on the windows that hold a changed shape, against the same windows of release 1.1,
+# where sign-off's draws do not reach; WINDOWS names a list of "column row" lines, all changed windows by default
+WINDOWS ?= $(ECO_BUILD)/changed_windows.txt
+DRC_DECK := $(PLATFORM)/drc/asap7.lydrc
+.PHONY: eco-drc-windows eco-drc-windows-bad
+eco-drc-windows: $(ECO_BUILD)/final.gds $(BUILD)/final.gds $(ECO_BUILD)/reports/eco1_changes.txt
+	rm -rf $(ECO_BUILD)/drc_windows
+	$(PYTHON_EXE) scripts/drc_changed_windows.py --start $(BUILD)/final.gds --eco $(ECO_BUILD)/final.gds --windows $(WINDOWS) \
+	  --deck $(DRC_DECK) --out $(ECO_BUILD)/drc_windows -j 4 | tee $(ECO_BUILD)/reports/eco1_drc_windows.txt
+
+# the same check on a copy of the ECO's GDS with an M3 square of 10 nm in one changed window must fail
+eco-drc-windows-bad: $(ECO_BUILD)/final.gds $(BUILD)/final.gds
+	mkdir -p $(ECO_BUILD)/drc_bad
+	$(PYTHON_EXE) tests/drc_bad_window.py $(ECO_BUILD)/final.gds $(ECO_BUILD)/drc_bad/final.gds 24 9 $(ECO_BUILD)/drc_bad/windows.txt
+	if $(PYTHON_EXE) scripts/drc_changed_windows.py --start $(BUILD)/final.gds --eco $(ECO_BUILD)/drc_bad/final.gds \
+	  --windows $(ECO_BUILD)/drc_bad/windows.txt --deck $(DRC_DECK) --out $(ECO_BUILD)/drc_bad/run > $(ECO_BUILD)/drc_bad/run.txt; then \
+	  cat $(ECO_BUILD)/drc_bad/run.txt; echo 'eco-drc-windows-bad: the check passed on the added square'; exit 1; \
+	else grep '^FAIL' $(ECO_BUILD)/drc_bad/run.txt && echo 'eco-drc-windows-bad: the check failed as it must'; fi
+
 # layout targets and bus stations on the ECO's routed DEF, with the floorplan's settings
 .PHONY: eco-check-layout
 eco-check-layout: $(ECO_BUILD)/final.def flow/stations.tcl
