@@ -147,3 +147,80 @@ T14          The paced ``fill_ready`` register at 16-byte  none, holds          
                                                                                      register clears at a and is set at r.          16-byte windows, because
                                                                                                                                     the top bench runs at 32
 ============ ============================================= ========================= ============================================== ======================== ==========================
+
+Release 1.2: CTRL.marks_off
+---------------------------
+
+Release 1.2 adds ``CTRL.marks_off`` to release 1.1 as a metal-only ECO on
+the spare cells (the specification, ECO). The change was reviewed by a
+reviewer with no part in it, given the requirements, the interface and the
+change: the RTL patch, the specification's Crossings and ECO sections, the
+ECO script with its list of edits and the nets it found, and the routed
+and resynthesized netlists. The reviewer worked the cases of the change
+through cycle by cycle, derived the function of every new gate from the
+routed netlist's connections and compared it with the patched RTL, checked
+the read-back for every register address, and traced the clocks, scan
+links and the crossing of the three flops. In the simulator it ran the
+extracted cone of new cells against the RTL over all 196,608 input
+combinations (0 mismatches; a copy with the control select tied to 0 and
+one with the AOI21's tie-high input at 0 both failed), a directed test of
+the patched ``ahb_regs`` and ``ctrl_core``, and a sweep of the clock phases
+of the crossing. It found no fault in the logic. Rows E1 and E2 came from
+an earlier review of the change and were checked against the layout here.
+E3 and E4 are this review's, and both were fixed in the interface. Rows F1
+to F3 are findings of the review of release 1.1 that this release takes
+up. The results are those of sign-off's run with ``--record`` on the ECO
+(``signoff_11`` in the ECO record).
+
+==== ============================================== ================ ============================================== ========================== ========================
+Id   Failing case                                   Severity         Fix                                            Covered by                 Result
+==== ============================================== ================ ============================================== ========================== ========================
+E1   The fabric register's cluster beside           wrong clock or a The nearest cluster (38, 14 um from the        the specification, ECO     pass: ``clocks`` 16 of
+     ``u_ahb_regs`` was taken to hang on a gated    changed tree     parity-inject register) is used. Its flop hung (map); sign-off ``clocks`` 16, ``frozen`` 10 of 10
+     ``hclk`` net, and a west-region flop to need a                  on a gated ``clk`` net of                      and ``frozen``
+     clock spur of about 180 um to a free-running                    ``u_branch_extract``, not on ``hclk``. The
+     ``hclk`` leaf, about 100 ps of slew                             spare flops on gated ``hclk`` are those of
+     unbuffered, while a buffer in the spur would                    clusters 16, 17 and 40, 57 um and more to the
+     change the tree that the frozen table holds.                    east. West flops lie 119 to 264 um from the
+                                                                     nearest free-running ``hclk`` sink. The flop
+                                                                     moves to ``clknet_leaf_8_hclk``, 9.3 um from
+                                                                     its nearest sink.
+E2   The spare SDFH flop has no reset. With a gate  fails            Each stage takes the core reset through a      sign-off ``equiv`` and     pass: ``equiv`` and
+     at the enable sample alone, a cycle with the   equivalence      NOR-type gate (NOR2, and AOI21 with one input  ``rtl``; bench             ``rtl`` 6 of 6 each
+     core reset and ``marks_off`` both at 1 loads 1                  on its tie-high cell), as the synthesized      ``core_reset`` with the
+     into a stage where the resynthesized RTL loads                  ``sync_2ff`` does, and the sample takes        field set
+     0, and ``equiv`` fails.                                         ``core_enable & ~marks_off`` through a NAND2
+                                                                     and an inverter. ``sync_2ff`` stays in the RTL
+                                                                     patch.
+E3   One ``CTRL`` write from 0x9 to 0x0 clears      interface        Interface (Control registers, Where requests   bench ``enable``: one      pass: one request showed
+     enable and ``marks_off`` together.             incomplete       meet): the fields reach the core through       write that clears both, at marks
+     ``marks_off`` reaches the core at edge c + 1                    synchronizers of their own, the core sees      most two requests with
+     and enable, with its extra stage, at c + 2, so                  enable one edge after the others, up to two    marks
+     a fetch with its edge 2 between returns the                     fetches can show stored marks, and software
+     stored marks of valid lines; up to two fetches                  clears enable first. The marks shown are the
+     can, if the synchronizers resolve on different                  stored ones of valid lines.
+     edges. The interface gave no outcome.
+E4   "Within five core cycles after the data phase" interface        Interface: a ``CTRL`` write changes its fields bench ``enable``, ``ahb``, pass
+     named no reference edge. The register is       imprecise        at the first edge of its data phase, and each  ``core_reset``,
+     written one ``hclk`` cycle into the data                        field is seen by the core within five core     ``fabric_reset``: the
+     phase, so from the start of the data phase the                  cycles after the ``hclk`` edge that ends the   window ends five core
+     worst delay is 5.5 core cycles plus the                         data phase (worst 1.5 cycles plus the          cycles after that edge
+     crossing for ``marks_off`` and 6.5 for enable.                  crossing, for enable).
+F1   Flow against sign-off on release 1.1: the flow margin lost      Cause found: the net runs 82 um on M6 in the   ECO record, Flow against   open for the next layout
+     read setup +20.0 ps and sign-off +9.9 ps,                       strip above the top row, and the flow's        sign-off on the worst path release
+     almost all on the last net of                                   extractor gives it no coupling to the M4 wires
+     ``u_len_decode.prefix_1[36]`` to ``len[106]``.                  under it there (4.75 against 8.77 fF). No
+                                                                     per-layer factor mends it. The ECO stage times
+                                                                     its paths on sign-off's extractor. A blockage
+                                                                     in the strip, or timing there on sign-off's
+                                                                     extractor, is left to the next layout release.
+F2   The parity tree behind the bank read select    placement        None in a metal-only release: the ECO moves no sign-off ``slack``         open, unchanged by the
+     has no place of its own, and its placed slack  sensitivity      cell.                                                                     ECO
+     swings with the placement (+41.5, +1.2 and
+     -62.5 ps on layouts 6 to 8).
+F3   118 of 377 DRC windows unchecked on layout_8.  unchecked layout Seeded draws on the ECO's GDS reach 29 of the  ECO record, DRC            open: 14 changed windows
+                                                                     43 changed windows; the own check on the kit's                            only in the own check,
+                                                                     deck covers all 43. The others keep layout_8's                            which adds 2 M4.S.5
+                                                                     coverage.                                                                 markers (not judged by
+                                                                                                                                               sign-off) in 3 windows
+==== ============================================== ================ ============================================== ========================== ========================
