@@ -159,7 +159,9 @@ pins followed no bit order inside each interface's span.
 ## Status
 
 Closed: every target in the table, for release 1.2 (eco1) as for releases
-1.1 and 1.0. SIGNOFF PASS for `pdec` and `pdec_eco1` from a clean checkout,
+1.1 and 1.0, but one: of the DRC windows that hold a changed shape,
+sign-off's draws checked 29 of 43, and the own check that covers all 43
+fails on three (open, below). SIGNOFF PASS for `pdec` and `pdec_eco1` from a clean checkout,
 and for `pdec_eco1` in the release run on the same build. The ECO is
 metal-only: sign-off's frozen table finds no cell added, removed, moved or
 resized, the pins, outline, clock tree (but the three listed sinks) and
