@@ -750,7 +750,54 @@
      fetch_mode = FETCH_OFF;
    endtask
  
-@@ -3182,6 +3700,7 @@
+@@ -3035,8 +3553,10 @@
+     int          indexes[$];
+     int          resp;
+     int          cycles;
++    int          random_marks_off_writes;
+     logic [31:0] data;
+ 
++    random_marks_off_writes = 0;
+     pick_lines(20, 1 + 2 * rand_below(200), lines, indexes, rand_below(case_count), 1 + rand_below(7));
+     fill_lines_now(lines, indexes);
+     valid_lines = lines;
+@@ -3076,6 +3596,26 @@
+             bus_transfer(rand64() & 1, rand64(), rand64(), resp, data, 3'd2, rand64() & 1);
+           end else if (choice < 88) begin
+             bus_transfer(rand64() & 1, rand64(), rand64(), resp, data, 3'd2, 2'b10, 0);
++          end else if (choice < 92) begin
++            // marks_off set and cleared with enable at 1, across the fills and requests of the run
++            bus_transfer(1, ADDR_CTRL, 32'h9, resp, data);
++            random_marks_off_writes++;
++            fabric_cycles(rand_below(40));
++            bus_transfer(1, ADDR_CTRL, 32'h1, resp, data);
++          end else if (choice < 94) begin
++            // marks_off set in a write that also invalidates every line
++            bus_transfer(1, ADDR_CTRL, 32'hB, resp, data);
++            random_marks_off_writes++;
++            fabric_cycles(rand_below(30));
++            bus_transfer(1, ADDR_CTRL, 32'h1, resp, data);
++          end else if (choice < 95) begin
++            // marks_off set while enable is 0, then enable and marks_off in separate writes
++            bus_transfer(1, ADDR_CTRL, 32'h8, resp, data);
++            random_marks_off_writes++;
++            fabric_cycles(rand_below(20));
++            bus_transfer(1, ADDR_CTRL, 32'h9, resp, data);
++            fabric_cycles(rand_below(20));
++            bus_transfer(1, ADDR_CTRL, 32'h1, resp, data);
+           end else begin
+             fabric_cycles(rand_below(12));
+           end
+@@ -3103,6 +3643,8 @@
+     fill_mode = FILL_OFF;
+     fetch_mode = FETCH_OFF;
+     wait_fills_idle();
++    $display("random: marks_off set %0d times", random_marks_off_writes);
++    if (random_marks_off_writes == 0) fail("random: marks_off was never set");
+   endtask
+ 
+   task automatic run_test();
+@@ -3182,6 +3724,7 @@
      level_base[LEVEL_INJECT] = TX;
      level_base[LEVEL_PARITY] = TX;
      level_base[LEVEL_CORE_RESET] = TX;
@@ -758,7 +805,7 @@
      change_id = 0;
      sweep_id = 0;
      pending_valid = 0;
-@@ -3191,12 +3710,17 @@
+@@ -3191,12 +3734,17 @@
      edge_log_on = 0;
      fabric_log_on = 0;
      core_reset_end_time = -NEVER;
@@ -776,7 +823,7 @@
      ctrl_known = 0;
      dbg_sel = '0;
      dbg_sel_other = '0;
-@@ -3269,6 +3793,7 @@
+@@ -3269,6 +3817,7 @@
      dp_debug_id = 0;
      dp_sweep = 0;
      dp_enable_sweep = 0;

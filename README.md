@@ -233,12 +233,13 @@ Open or weak, each with its reason:
   no scan chain, so an ECO that needs a free-running clock rewires the
   clock pin too, as release 1.2 did for its three. 449 spare cells are
   left, 39 of them flops.
-- Release 1.2's bench: the random runs do not toggle `marks_off`, the
-  window of `CTRL.enable` stays six core cycles where the interface gives
+- Release 1.2's bench: the window of `CTRL.enable` stays six core cycles where the interface gives
   five, and sign-off's mutant draw held no mutant in the new logic; the
   hand-made mutants of the new logic were run in scratch copies, and the
   one that survived (the core synchronizer's reset value) is hidden by the
-  core reset's clearing of every line (`tb/README.rst`).
+  core reset's clearing of every line. The random runs set and clear
+  `marks_off` among their other traffic (13 and 17 times for seeds 1 and
+  2 in `make eco-bench`) and fail if they never do (`tb/README.rst`).
 - Duplicates: the port lists and test set-up blocks of the benches repeat;
   folding the set-up into helpers would hide which traffic each run drives.
 
