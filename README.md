@@ -239,7 +239,10 @@ Open or weak, each with its reason:
   one that survived (the core synchronizer's reset value) is hidden by the
   core reset's clearing of every line. The random runs set and clear
   `marks_off` among their other traffic (13 and 17 times for seeds 1 and
-  2 in `make eco-bench`) and fail if they never do (`tb/README.rst`).
+  2 in `make eco-bench`) and fail if they never do. Scratch copies that
+  delay the core's enable by one or two more edges passed the bench, and
+  one with three more failed only on the check of enable and `marks_off`
+  cleared in one write (`tb/README.rst`).
 - Duplicates: the port lists and test set-up blocks of the benches repeat;
   folding the set-up into helpers would hide which traffic each run drives.
 
