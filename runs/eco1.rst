@@ -135,11 +135,13 @@ Sign-off
 Open or not checked
 -------------------
 
-- The DRC windows that hold no changed shape keep the coverage of the
-  layout_8 draws (259 of 377), listed in ``drc_windows_layout_8.txt``.
-- 14 of the 43 changed windows were checked by the own check alone, not
-  by sign-off's draws, and that check fails on three windows with two
-  added M4.S.5 markers each (DRC, above).
+- Sign-off's 14 draws on the ECO's GDS checked all 43 changed windows
+  and 265 of the 377 windows in all; the other 112 hold no changed shape
+  and were checked on layout_8's GDS only where its draws reached them
+  (259 of 377, ``drc_windows_layout_8.txt``).
+- The own check on all 43 changed windows, which counts the rules that
+  sign-off does not judge, fails on three windows with two added M4.S.5
+  markers each (DRC, above): a listed miss.
 - The parity tree behind the bank read select is as on layout_8; the ECO
   touched none of its cells or nets.
 - The flow against sign-off gap on ``net6357`` stays until the next layout
