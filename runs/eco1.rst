@@ -62,7 +62,7 @@ inverter pair was spent on hold.
 .. include:: eco1_figures.rst
 
 The sign-off figures above come from release 1.2's ``make signoff`` run on
-a clean clone (``signoff_12``, below): release 1.1's column from its run of
+a clean clone (``signoff_13``, below, whose tables equal ``signoff_12``'s): release 1.1's column from its run of
 ``pdec``, which signs release 1.1's rebuilt database again, and release
 1.2's from the ``--release`` run of ``pdec_eco1`` on the same build. The new and worst paths were timed in the ECO stage
 (``flow/eco1_timing.tcl``) on two extractions of the same DEF: the

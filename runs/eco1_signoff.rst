@@ -15,10 +15,18 @@ signoff_12  ``make signoff`` on a clean clone of commit    SIGNOFF PASS ``pdec``
             the ECO and both configurations
 signoff_12r ``signoff run signoff/pdec_eco1.toml           SIGNOFF PASS (31 passed; N/A: antenna,
             --release`` on signoff_12's build              levels, faults)
+signoff_13  ``make signoff`` on a clean clone of commit    SIGNOFF PASS ``pdec`` (30 passed) and
+            e96167a, beside the locked limits, with an     SIGNOFF PASS ``pdec_eco1`` (31 passed),
+            empty build folder and HOME, after the bench's record compared in both; the ECO's GDS
+            random runs began to set ``marks_off``         has signoff_12's SHA-256 (992311a4...)
+signoff_13r ``signoff run signoff/pdec_eco1.toml           SIGNOFF PASS (31 passed; N/A: antenna,
+            --release`` on signoff_13's build              levels, faults); its draw checked the
+                                                           same 7 changed windows as signoff_12r's
 =========== ============================================== ==========================================
 
 Excerpt of signoff_12r (``build/signoff-release-eco1``), the checks that
-judge the ECO as an ECO::
+judge the ECO as an ECO; the same items of signoff_13r read the same but
+for the seconds::
 
   PASS  frozen       10 of 10 items passed, 240 s
       ports pass 0 changes; pins, pin_order, outline, base_layers 0 changes

@@ -49,3 +49,4 @@ layout_8,final,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the 
 layout_8,signoff,2ea78b8 (47868 synthesized; pin plan; fill-done registers at the east station; spare cells; ECO margin 20 ps),62853,8742.1,,,,,0,9.9,21.5,462,0.9,2.09,"SIGNOFF PASS by signoff run --record (signoff_8), 29 checks; runs/signoff.csv renewed"
 eco1,eco,486d123 (release 1.1 database; CTRL.marks_off on 13 spare cells; patched netlist 47979 synthesized),62853,8742.1,20.0,0.0,22.1,,0,,,449,0.9,,"metal only; 38 nets rerouted by the script, 13 new"
 eco1,signoff,486d123 (release 1.1 database; CTRL.marks_off on 13 spare cells; patched netlist 47979 synthesized),62853,8742.1,,,,,0,9.9,21.5,449,0.9,2.09,"SIGNOFF PASS pdec_eco1 in make signoff (signoff_12, 31 checks) and with --release (signoff_12r)"
+eco1,signoff,e96167a (the same database and netlist; the bench's random runs set marks_off),62853,8742.1,,,,,0,9.9,21.5,449,0.9,2.09,"SIGNOFF PASS pdec_eco1 in make signoff on a clean clone (signoff_13, 31 checks) and with --release (signoff_13r); the ECO GDS's SHA-256 equal to signoff_12's"

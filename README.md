@@ -30,8 +30,15 @@ released one by SHA-256, ran the ECO and gave SIGNOFF PASS for both
 and the lock compared. `signoff run signoff/pdec_eco1.toml --release` on
 the same build gave SIGNOFF PASS (31 checks). The record's rows of
 `pdec_eco1` were written before them by a `--record` run on the same
-layout (`signoff_11`). The 1.2 figures below come from those runs
-(`runs/eco1.rst`); the 1.1 figures are release 1.1's (layout_8,
+layout (`signoff_11`). After the bench's random runs began to set
+`marks_off` and the DRC draws reached every changed window, `make
+signoff` was run again on a clean clone of commit e96167a (`signoff_13`:
+SIGNOFF PASS for `pdec`, 30 checks, and `pdec_eco1`, 31 checks, record and
+lock compared; the ECO's GDS has the same SHA-256, 992311a4...) and
+`--release` on its build (`signoff_13r`: SIGNOFF PASS, 31 checks). The
+1.2 figures below come from signoff_13 and signoff_13r, which read the
+same as signoff_12 and signoff_12r, and from the DRC draws of
+`runs/eco1_drc.rst` (`runs/eco1.rst`); the 1.1 figures are release 1.1's (layout_8,
 commit b669240) and the 1.0 figures release 1.0's (layout_6, commit
 471e5d3).
 
