@@ -78,8 +78,8 @@ def read_tally(path):
     checked_count, all_count, unchecked_count = (int(value) for value in total.groups())
     if all_count != columns * row_count or len(unchecked) != unchecked_count or checked_count + unchecked_count != all_count:
         raise ValueError(f"{path}: its counts ({checked_count}, {unchecked_count} of {all_count}) do not match its lines")
-    labels = {(int(c), int(r)): label for c, r, label in re.findall(r"^changed column (\d+) row (\d+): (\S+)$", text, re.M)
-              if label != "not"}
+    # a "not checked" line has two words after the colon, so it gives no label
+    labels = {(int(c), int(r)): label for c, r, label in re.findall(r"^changed column (\d+) row (\d+): (\S+)$", text, re.M)}
     return (columns, row_count), unchecked, labels
 
 
