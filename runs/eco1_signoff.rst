@@ -24,6 +24,13 @@ signoff_13r ``signoff run signoff/pdec_eco1.toml           SIGNOFF PASS (31 pass
                                                            same 7 changed windows as signoff_12r's
 =========== ============================================== ==========================================
 
+Before signoff_13, a clean clone of e96167a was built in a folder without
+the locked limits beside it: ``make signoff`` gave SIGNOFF PASS for
+``pdec`` (29 passed) and ``pdec_eco1`` (30 passed), each with ``lock``
+N/A, since there were no locked limits to compare. Its ``--release`` run
+was stopped unfinished. It counts for nothing; signoff_13 repeated it with
+the lock compared.
+
 Excerpt of signoff_12r (``build/signoff-release-eco1``), the checks that
 judge the ECO as an ECO; the same items of signoff_13r read the same but
 for the seconds::
