@@ -544,6 +544,15 @@ eco-layout: eco-gds eco-views eco-timing $(ECO_BUILD)/reports/eco1_changes.txt
 # tables of the ECO's run record from both releases' sign-off runs, named by RUN, for example RUN='signoff_10'
 ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
 RELEASE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# pictures of the ECO's routed layout, by the same script as release 1.1's, copied into runs/
+.PHONY: eco-layout-images
+eco-layout-images: $(ECO_BUILD)/final.def
+	mkdir -p $(ECO_BUILD)/images
+	DEF=$(ECO_BUILD)/final.def IMAGES=$(ECO_BUILD)/images QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_init -exit flow/route_images.tcl > $(ECO_BUILD)/route_images.log 2>&1 || { tail -5 $(ECO_BUILD)/route_images.log; exit 1; }
+	cp $(ECO_BUILD)/images/layout.png runs/layout_eco1.png
+	cp $(ECO_BUILD)/images/layout_small.png runs/layout_eco1_small.png
+
 .PHONY: eco-figures
 eco-figures: $(ECO_BUILD)/reports/eco1_changes.txt $(ECO_BUILD)/reports/eco1_paths.txt
 	@if [ -z '$(RUN)' ]; then echo 'eco-figures: give RUN'; exit 1; fi

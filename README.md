@@ -8,11 +8,14 @@ carries the core's 49-bit redirect bus across the block, and has an
 AHB-Lite slave for control and debug reads. One instance sits in each core.
 It is built flat in ASAP7 at 1.0 GHz.
 
-![routed layout](runs/layout_small.png)
+![routed layout](runs/layout_eco1_small.png)
 
-The routed layout of layout_8 (release 1.1, built at commit b669240 with
-the flow of commit 2ea78b8), which release 1.2 keeps cell for cell: two
-rows of eight macros with banks 0 to 3 from west to east, the fill
+The routed layout of release 1.2 (`runs/layout_eco1.png`, drawn by `make
+eco-layout-images` from the ECO's final DEF, in a build whose GDS has
+signoff_13's SHA-256, 992311a4...): layout_8 (release 1.1, built at
+commit b669240 with the flow of commit 2ea78b8, `runs/layout.png`) cell
+for cell, with the ECO's 39 changed nets, which at this scale look the
+same. It shows two rows of eight macros with banks 0 to 3 from west to east, the fill
 pipeline in the west region, fetch align in the east region, the keep-out
 in the central channel at two thirds of the width, and the signal pins in
 the order of the pin plan on the west, east and north edges.
