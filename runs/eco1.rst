@@ -141,7 +141,8 @@ Open or not checked
   (259 of 377, ``drc_windows_layout_8.txt``).
 - The own check on all 43 changed windows, which counts the rules that
   sign-off does not judge, fails on three windows with two added M4.S.5
-  markers each (DRC, above): a listed miss.
+  markers each (DRC, above): a listed miss, with its row in
+  ``signoff/pending`` (``own:eco-drc-windows:M4.S.5``).
 - The parity tree behind the bank read select is as on layout_8; the ECO
   touched none of its cells or nets.
 - The flow against sign-off gap on ``net6357`` stays until the next layout
