@@ -11,6 +11,9 @@ SETUP := flow/setup.tcl
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FLOW_SDC)
 
+# the layout closes at the 1.1 GHz grade and is signed off at both grades; the period in ps
+export CLK_PERIOD ?= 909
+
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place flow-ci equivalence check-floorplan check-floorplan-bad images clean FORCE
 .PHONY: cts route eco leakage final gds views layout layout-images
@@ -33,7 +36,7 @@ layout: gds views
 # a stage is redone when the checksum of its inputs changes, whatever their dates
 define inputs_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(1)'; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(1) CLK_PERIOD=$(CLK_PERIOD)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
@@ -66,7 +69,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.sum
 	INPUT_DB=$(BUILD)/2_floorplan.odb /usr/bin/time -f 'pdn: %e s' $(call layout,flow/pdn.tcl,$(BUILD)/pdn.log) > /dev/null
 
 # global placement, scan stitching and the netlist written from it
-$(BUILD)/place.sum: $(BUILD)/3_pdn.odb $(SETUP) flow/place.tcl flow/stations.tcl flow/scan_stitch.tcl flow/spares.tcl $(SDC_FILES) FORCE
+$(BUILD)/place.sum: $(BUILD)/3_pdn.odb $(SETUP) flow/place.tcl flow/path_groups.tcl flow/stations.tcl flow/scan_stitch.tcl flow/spares.tcl $(SDC_FILES) FORCE
 	$(call inputs_sum)
 
 $(BUILD)/4_place.odb: $(BUILD)/place.sum
@@ -190,6 +193,22 @@ check-views-bad: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib
 	! cmp -s $(BUILD)/views/pdec_ss.lib $(BUILD)/views_bad/through.lib
 	$(call views_must_fail,--lib $(BUILD)/views_bad/through.lib,^FAIL  .*no combinational arc from an input,through)
 
+# every pin of the abstract in release 1.1's slot, its PIN section equal byte for byte
+PIN_REFERENCE := views/release_1.1_pins.txt
+.PHONY: check-pins check-pins-bad
+check-pins: $(BUILD)/views/pdec.lef
+	python3 scripts/check_pins.py check --lef $< --reference $(PIN_REFERENCE)
+
+# the same check on a copy of the abstract with fill_valid one slot further north must fail on that pin alone
+check-pins-bad: $(BUILD)/views/pdec.lef
+	mkdir -p $(BUILD)/views_bad
+	python3 tests/pins_bad_moved.py $< $(BUILD)/views_bad/moved_pin.lef fill_valid
+	python3 scripts/check_pins.py check --lef $(BUILD)/views_bad/moved_pin.lef --reference $(PIN_REFERENCE) > $(BUILD)/views_bad/moved_pin.txt; \
+	  status=$$?; cat $(BUILD)/views_bad/moved_pin.txt; \
+	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(BUILD)/views_bad/moved_pin.txt)" -eq 1 ] && grep -q '^FAIL  pin fill_valid differs' $(BUILD)/views_bad/moved_pin.txt; \
+	  then echo 'check-pins-bad: the check failed on the moved pin as it must'; \
+	  else echo 'check-pins-bad: the check did not catch the moved pin alone'; exit 1; fi
+
 # the committed abstract and timing views, copied from the build for the integration
 VIEWS_COMMITTED := views
 views-commit: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib
@@ -260,16 +279,23 @@ clean:
 
 FORCE:
 
-# verification and CI
+# verification and CI; the 1.0 GHz grade's configuration and the 1.1 GHz grade's, on the same build
 SIGNOFF_CONFIG := signoff/pdec.toml
+GRADE_CONFIGS := signoff/pdec.toml signoff/pdec_1100mhz.toml
 FAKERAM_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 .PHONY: ci model-test bench signoff-early check-reset check-reset-bad check-reset-ports check-reset-ports-bad
 
 model-test:
 	python3 model/test_model.py
 
+# the 1.1 GHz grade's design file is design.json with the core clock's period and target at 0.909 ns
+.PHONY: check-designs
+check-designs:
+	python3 scripts/check_designs.py design.json designs/pdec_1100mhz.json --clock clk --period 0.909
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
+	signoff run signoff/pdec_1100mhz.toml --only lock,design,bench --out $(BUILD)/signoff-bench-1100mhz
 
 # file list of the whole block with the clock-gate and macro models, and the given testbench
 define block_files
@@ -316,8 +342,9 @@ check-reset-ports-bad: $(BUILD)/reset_ports.f
 
 signoff-early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(BUILD)/signoff-early
+	signoff run signoff/pdec_1100mhz.toml --early $(BUILD)/4_place.def --out $(BUILD)/signoff-early-1100mhz
 
-ci: model-test unit bench eco-bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
+ci: model-test check-designs unit bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
   check-scan check-scan-bad check-reset check-reset-bad check-reset-ports check-reset-ports-bad signoff-early
 
 # bus stations, layout targets and scan shift, on the placed layout or with LAYOUT_STAGE=routed on the final one
@@ -366,19 +393,14 @@ check-scan-bad: $(SCAN_NETLIST) $(BUILD)/scan_chains.txt
 	  grep '^chain 0' $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the check failed as it must'; \
 	else tail -5 $(BUILD)/scan_bad/run.log; echo 'check-scan-bad: the shift failed for another reason'; exit 1; fi
 
-# the whole block from a clean checkout: release 1.1's layout to GDS and views, the own checks on the routed
-# layout and sign-off, then release 1.2's ECO on that database and its sign-off
-.PHONY: signoff signoff-base
-signoff: signoff-base
-	$(MAKE) check-eco-start-bad
-	$(MAKE) eco-signoff
-
-# release 1.1 alone
-signoff-base: layout
+# the whole block from a clean checkout: the layout to GDS and views, the own checks on the routed layout, and
+# sign-off of the one layout at both grades; both configurations run even if the first fails
+.PHONY: signoff
+signoff: layout
 	$(MAKE) check-floorplan check-reset check-reset-ports
 	$(MAKE) check-stations check-layout check-scan LAYOUT_STAGE=routed
-	$(MAKE) check-views check-views-bad
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-views check-views-bad check-pins check-pins-bad
+	status=0; for config in $(GRADE_CONFIGS); do signoff run $$config || status=1; done; exit $$status
 
 # unit benches, each at both window sizes where it has them
 UNIT := $(BUILD)/unit
@@ -408,211 +430,3 @@ unit: $(UNIT)/fakeram_256x64.v
 	done
 	$(call simulate,$(UNIT)/control.f,ctrl_handshake_tb,) > $(UNIT)/control.log 2>&1 || { tail -5 $(UNIT)/control.log; exit 1; }
 	tail -1 $(UNIT)/control.log
-
-# release 1.2: a metal-only ECO on release 1.1's routed database
-ECO := pdec_eco1
-ECO_BUILD := build/$(ECO)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.v model/*.py tests/cases/*.hex))
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-.PHONY: eco-src eco-synth eco-equivalence
-
-eco-src: $(ECO_SRC)/design.json
-eco-synth: $(ECO_BUILD)/synth.v
-eco-equivalence: $(ECO_BUILD)/equivalence.pass
-
-# the patches of eco/ applied to a copy of the sources, with a design file that names the copy
-$(ECO_BUILD)/src.sum: $(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py FORCE
-	$(call inputs_sum)
-
-$(ECO_SRC)/design.json: $(ECO_BUILD)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_COPIED) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@.new
-	mv $@.new $@
-
-# the patched RTL, synthesized with the base's script and constraints
-$(ECO_RTL_FILES): $(ECO_SRC)/design.json
-
-$(ECO_BUILD)/synth.sum: $(ECO_RTL_FILES) $(SDC_FILES) $(TOOL_FILES) FORCE
-	$(call inputs_sum,$(ECO_RTL_FILES))
-
-$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_BUILD)/rtl.f
-	/usr/bin/time -f 'synth: %e s' $(call synthesize,$(ECO_BUILD)/rtl.f,$(FLOW_SDC),$@,$(ECO_BUILD)/synth_stages,$(ECO_BUILD)/reports) > $(ECO_BUILD)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
-	@tail -1 $(ECO_BUILD)/synth.log
-	@grep -h '^cells\|^area\|^registers' $(ECO_BUILD)/reports/synth_results.txt
-
-# the ECO's synthesized netlist against the patched RTL
-$(ECO_BUILD)/equivalence.sum: $(ECO_BUILD)/synth.v $(ECO_RTL_FILES) $(TOOL_FILES) FORCE
-	$(call inputs_sum,$(ECO_RTL_FILES))
-
-$(ECO_BUILD)/equivalence.pass: $(ECO_BUILD)/equivalence.sum
-	rm -f $@
-	/usr/bin/time -f 'equivalence: %e s' $(call equivalence,$(ECO_BUILD),$(ECO_BUILD)/synth.v,$(ECO_BUILD)/synth_stages,$(ECO_RTL_FILES)) > $(ECO_BUILD)/equivalence.log 2>&1 \
-	  || { tail -5 $(ECO_BUILD)/equivalence.log; exit 1; }
-	@tail -2 $(ECO_BUILD)/equivalence.log
-	touch $@
-
-# release 1.1's routed DEF, rebuilt by the frozen RTL and scripts, is the released one byte for byte
-ECO_START_SHA := eco/release_1.1_final_def.sha256
-def_matches = test "$$(sha256sum < $(1) | cut -d' ' -f1)" = "$$(cat $(ECO_START_SHA))"
-.PHONY: eco-start check-eco-start-bad eco eco-timing eco-gds eco-views eco-layout eco-views-commit eco-check-views eco-check-scan eco-signoff
-
-eco-start: $(ECO_BUILD)/start.pass
-
-$(ECO_BUILD)/start.pass: $(BUILD)/final.odb $(ECO_START_SHA)
-	@mkdir -p $(@D)
-	rm -f $@
-	@if $(call def_matches,$(BUILD)/final.def); then echo 'eco-start: the routed DEF is release 1.1'"'"'s'; \
-	else echo 'eco-start: the routed DEF differs from release 1.1'"'"'s, so the ECO has no start'; exit 1; fi
-	touch $@
-
-# the same comparison on a copy of the DEF with one byte changed must fail
-check-eco-start-bad: $(BUILD)/final.odb $(ECO_START_SHA)
-	mkdir -p $(ECO_BUILD)/start_bad
-	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[len(data) // 2] ^= 1; open(sys.argv[2], 'wb').write(data)" \
-	  $(BUILD)/final.def $(ECO_BUILD)/start_bad/final.def
-	! cmp -s $(BUILD)/final.def $(ECO_BUILD)/start_bad/final.def
-	@if $(call def_matches,$(ECO_BUILD)/start_bad/final.def); then echo 'check-eco-start-bad: a changed byte passed'; exit 1; \
-	else echo 'check-eco-start-bad: the comparison failed on one changed byte as it must'; fi
-
-# the ECO on release 1.1's routed database: spare cells joined, their nets rerouted, checks and timing
-$(ECO_BUILD)/eco1.sum: $(BUILD)/final.odb $(ECO_BUILD)/start.pass $(SETUP) flow/eco1.tcl $(SDC_FILES) $(TOOL_FILES) FORCE
-	$(call inputs_sum)
-
-eco: $(ECO_BUILD)/final.odb
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco1.sum
-	BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(BUILD)/final.odb /usr/bin/time -f 'eco1: %e s' $(call layout,flow/eco1.tcl,$(ECO_BUILD)/eco1.log) > /dev/null \
-	  || { tail -3 $(ECO_BUILD)/eco1.log; exit 1; }
-	@cat $(ECO_BUILD)/reports/eco1_figures.txt
-
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.odb
-
-# parasitics as sign-off extracts them, and the flow's view against them on the worst and the new paths
-eco-timing: $(ECO_BUILD)/reports/eco1_paths.txt
-$(ECO_BUILD)/final_rcx.spef: $(ECO_BUILD)/final.odb flow/eco1_extract.tcl
-	BUILD_DIR=$(ECO_BUILD) /usr/bin/time -f 'eco1 extraction: %e s' openroad -threads $(THREADS) -no_init -exit flow/eco1_extract.tcl \
-	  > $(ECO_BUILD)/eco1_extract.log 2>&1 || { tail -3 $(ECO_BUILD)/eco1_extract.log; exit 1; }
-
-$(ECO_BUILD)/reports/eco1_paths.txt: $(ECO_BUILD)/final_rcx.spef flow/eco1_timing.tcl
-	BUILD_DIR=$(ECO_BUILD) INPUT_DB=$(ECO_BUILD)/final.odb /usr/bin/time -f 'eco1 timing: %e s' $(call layout,flow/eco1_timing.tcl,$(ECO_BUILD)/eco1_timing.log) > /dev/null \
-	  || { tail -3 $(ECO_BUILD)/eco1_timing.log; exit 1; }
-
-eco-gds: $(ECO_BUILD)/final.gds
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/merge_gds.py
-	/usr/bin/time -f 'eco1 gds: %e s' klayout -zz -r flow/merge_gds.py -rd def_file=$(ECO_BUILD)/final.def -rd out=$@ \
-	  -rd lyt=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty='fakeram_256x64' \
-	  > $(ECO_BUILD)/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/gds.log; exit 1; }
-	@grep '^merge_gds' $(ECO_BUILD)/gds.log
-
-# hand-off views of release 1.2, each corner in a session of its own, the floorplan's settings for the abstract
-eco-views: $(ECO_BUILD)/views/pdec_ss.lib $(ECO_BUILD)/views/pdec_ff.lib $(ECO_BUILD)/views/pdec.lef $(ECO_BUILD)/views/pdec.gds
-
-$(ECO_BUILD)/views/pdec_ss.lib: $(ECO_BUILD)/final.odb flow/views.tcl scripts/post_views.py $(SDC_FILES)
-	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views VIEW_CORNER=slow /usr/bin/time -f 'eco1 views slow: %e s' \
-	  $(call layout,flow/views.tcl,$(ECO_BUILD)/views_slow.log) > /dev/null
-	@grep '^views:' $(ECO_BUILD)/views_slow.log
-	python3 scripts/post_views.py lib $@
-
-$(ECO_BUILD)/views/pdec_ff.lib: $(ECO_BUILD)/final.odb flow/views.tcl scripts/post_views.py $(SDC_FILES)
-	BUILD_DIR=$(ECO_BUILD) VIEWS_DIR=$(ECO_BUILD)/views VIEW_CORNER=fast /usr/bin/time -f 'eco1 views fast: %e s' \
-	  $(call layout,flow/views.tcl,$(ECO_BUILD)/views_fast.log) > /dev/null
-	python3 scripts/post_views.py lib $@
-
-$(ECO_BUILD)/abstract.lef $(ECO_BUILD)/reports/views_keepout.txt $(ECO_BUILD)/views/pdec.v: $(ECO_BUILD)/views/pdec_ss.lib
-
-$(ECO_BUILD)/views/pdec.lef: $(ECO_BUILD)/views/pdec_ss.lib scripts/post_views.py
-	python3 scripts/post_views.py lef $(ECO_BUILD)/abstract.lef $@ --settings $(BUILD)/floorplan.json --contents $(ECO_BUILD)/reports/views_keepout.txt
-
-$(ECO_BUILD)/views/pdec.gds: $(ECO_BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-# the nets, layers and DRC windows that the ECO changed against release 1.1's DEF
-$(ECO_BUILD)/reports/eco1_changes.txt: $(ECO_BUILD)/final.odb $(BUILD)/final.odb scripts/eco_changes.py
-	python3 scripts/eco_changes.py $(BUILD)/final.def $(ECO_BUILD)/final.def --windows $(ECO_BUILD)/changed_windows.txt > $@.new
-	mv $@.new $@
-	@grep '^special nets\|^nets added\|^layers and vias\|^windows that' $@
-
-eco-layout: eco-gds eco-views eco-timing $(ECO_BUILD)/reports/eco1_changes.txt
-
-# tables of the ECO's run record from both releases' sign-off runs, named by RUN, for example RUN='signoff_10'
-ECO_SIGNOFF_OUT ?= build/signoff/$(ECO)
-RELEASE_SIGNOFF_OUT ?= build/signoff/$(DESIGN)
-# pictures of the ECO's routed layout, by the same script as release 1.1's, copied into runs/
-.PHONY: eco-layout-images
-eco-layout-images: $(ECO_BUILD)/final.def
-	mkdir -p $(ECO_BUILD)/images
-	DEF=$(ECO_BUILD)/final.def IMAGES=$(ECO_BUILD)/images QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(THREADS) -no_init -exit flow/route_images.tcl > $(ECO_BUILD)/route_images.log 2>&1 || { tail -5 $(ECO_BUILD)/route_images.log; exit 1; }
-	cp $(ECO_BUILD)/images/layout.png runs/layout_eco1.png
-	cp $(ECO_BUILD)/images/layout_small.png runs/layout_eco1_small.png
-
-.PHONY: eco-figures
-eco-figures: $(ECO_BUILD)/reports/eco1_changes.txt $(ECO_BUILD)/reports/eco1_paths.txt
-	@if [ -z '$(RUN)' ]; then echo 'eco-figures: give RUN'; exit 1; fi
-	cd runs && python3 eco1_figures.py --before ../$(RELEASE_SIGNOFF_OUT) --after ../$(ECO_SIGNOFF_OUT) --build ../$(ECO_BUILD) \
-	  --run '$(RUN)' --out eco1_figures.rst
-
-eco-views-commit: $(ECO_BUILD)/views/pdec.lef $(ECO_BUILD)/views/pdec_ss.lib $(ECO_BUILD)/views/pdec_ff.lib
-	mkdir -p $(VIEWS_COMMITTED)/eco1
-	cp $^ $(VIEWS_COMMITTED)/eco1/
-
-eco-check-views: $(ECO_BUILD)/views/pdec.lef $(ECO_BUILD)/views/pdec_ss.lib $(ECO_BUILD)/views/pdec_ff.lib
-	python3 scripts/check_views.py --def $(ECO_BUILD)/final.def --settings $(BUILD)/floorplan.json \
-	  --lef $(ECO_BUILD)/views/pdec.lef --lib $(ECO_BUILD)/views/pdec_ss.lib --lib $(ECO_BUILD)/views/pdec_ff.lib
-
-# scan shift through the ECO's chains, three flops longer
-eco-check-scan: $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
-	python3 tests/scan_shift/setup_run.py $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/scan_shift
-	$(call simulate_netlist,$(ECO_BUILD)/scan_shift/run.f,scan_shift_tb,) > $(ECO_BUILD)/scan_shift/run.log 2>&1; \
-	  status=$$?; grep '^chain\|scan shift' $(ECO_BUILD)/scan_shift/run.log; exit $$status
-
-# the same shift with release 1.1's chain lengths must fail
-.PHONY: eco-check-scan-bad
-eco-check-scan-bad: $(ECO_BUILD)/final.v $(BUILD)/scan_chains.txt
-	python3 tests/scan_shift/setup_run.py $(ECO_BUILD)/final.v $(BUILD)/scan_chains.txt $(ECO_BUILD)/scan_bad
-	if $(call simulate_netlist,$(ECO_BUILD)/scan_bad/run.f,scan_shift_tb,) > $(ECO_BUILD)/scan_bad/run.log 2>&1; then \
-	  echo 'eco-check-scan-bad: the shift passed with release 1.1'"'"'s chain lengths'; exit 1; \
-	elif grep -q '^chain 5: .* [1-9][0-9]* wrong' $(ECO_BUILD)/scan_bad/run.log && grep -q '^chain 7: .* [1-9][0-9]* wrong' $(ECO_BUILD)/scan_bad/run.log; then \
-	  grep '^chain [57]' $(ECO_BUILD)/scan_bad/run.log; echo 'eco-check-scan-bad: the check failed on chains 5 and 7 as it must'; \
-	else tail -5 $(ECO_BUILD)/scan_bad/run.log; echo 'eco-check-scan-bad: the shift failed for another reason'; exit 1; fi
-
-# the patched bench, its mutants and coverage on the patched RTL, in CI beside the base's
-.PHONY: eco-bench
-eco-bench: eco-src
-	signoff run signoff/$(ECO).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-eco-bench
-
-# the kit's DRC deck on the windows that hold a changed shape, against the same windows of release 1.1,
-# where sign-off's draws do not reach; WINDOWS names a list of "column row" lines, all changed windows by default
-WINDOWS ?= $(ECO_BUILD)/changed_windows.txt
-DRC_DECK := $(PLATFORM)/drc/asap7.lydrc
-.PHONY: eco-drc-windows eco-drc-windows-bad
-eco-drc-windows: $(ECO_BUILD)/final.gds $(BUILD)/final.gds $(ECO_BUILD)/reports/eco1_changes.txt
-	rm -rf $(ECO_BUILD)/drc_windows
-	$(PYTHON_EXE) scripts/drc_changed_windows.py --start $(BUILD)/final.gds --eco $(ECO_BUILD)/final.gds --windows $(WINDOWS) \
-	  --deck $(DRC_DECK) --out $(ECO_BUILD)/drc_windows -j 4 | tee $(ECO_BUILD)/reports/eco1_drc_windows.txt
-
-# the same check on a copy of the ECO's GDS with an M3 square of 10 nm in one changed window must fail
-eco-drc-windows-bad: $(ECO_BUILD)/final.gds $(BUILD)/final.gds
-	mkdir -p $(ECO_BUILD)/drc_bad
-	$(PYTHON_EXE) tests/drc_bad_window.py $(ECO_BUILD)/final.gds $(ECO_BUILD)/drc_bad/final.gds 24 9 $(ECO_BUILD)/drc_bad/windows.txt
-	if $(PYTHON_EXE) scripts/drc_changed_windows.py --start $(BUILD)/final.gds --eco $(ECO_BUILD)/drc_bad/final.gds \
-	  --windows $(ECO_BUILD)/drc_bad/windows.txt --deck $(DRC_DECK) --out $(ECO_BUILD)/drc_bad/run > $(ECO_BUILD)/drc_bad/run.txt; then \
-	  cat $(ECO_BUILD)/drc_bad/run.txt; echo 'eco-drc-windows-bad: the check passed on the added square'; exit 1; \
-	else grep '^FAIL' $(ECO_BUILD)/drc_bad/run.txt && echo 'eco-drc-windows-bad: the check failed as it must'; fi
-
-# layout targets and bus stations on the ECO's routed DEF, with the floorplan's settings
-.PHONY: eco-check-layout
-eco-check-layout: $(ECO_BUILD)/final.def flow/stations.tcl
-	python3 scripts/check_layout.py --def $(ECO_BUILD)/final.def --settings $(BUILD)/floorplan.json --stage routed
-	python3 scripts/check_stations.py --def $(ECO_BUILD)/final.def --plan flow/stations.tcl --stage routed
-
-# release 1.2 from a clean checkout, after release 1.1's sign-off
-eco-signoff: eco-src eco-synth eco-equivalence eco-layout eco-check-scan eco-check-scan-bad eco-check-views eco-check-layout
-	signoff run signoff/$(ECO).toml

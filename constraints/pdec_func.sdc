@@ -1,4 +1,5 @@
-set clk_period 1000
+# the core clock's period in ps comes from the grade: 1000 at 1.0 GHz, 909 at 1.1 GHz
+set clk_period $::env(CLK_PERIOD)
 set hclk_period 2500
 
 source constraints/clocks.sdc

@@ -281,7 +281,7 @@ Offset  Name            Access  Fields
 0x000   ``CTRL``        RW      [0] enable (reset 1), [1] invalidate (write
                                 1 to invalidate all lines, reads 0), [2]
                                 parity_inject (reset 0), [3] marks_off
-                                (reset 0, from release 1.2)
+                                (reset 0)
 0x004   ``STATUS``      R, W1C  [0] core_in_reset (read only), [1] busy
                                 (read only), [2] parity_error (sticky,
                                 write 1 to clear)
@@ -314,17 +314,18 @@ fetch whose edge 2 comes later. Each field has a synchronizer of its own,
 so fields changed in one write can reach the core at different edges, and
 the core sees enable one edge after the other fields.
 
-``CTRL.marks_off`` exists from release 1.2, and bit 3 reads 0 and ignores
-writes in earlier releases. While the core sees marks_off at 1, every
-fetch returns no valid chunk (``mark_chunk_valid`` is 00, and every start
-bit, slot and overflow bit is 0), and nothing else changes: fills are
-accepted and kept, line valid bits are set, ``fill_done``, debug reads,
-invalidate-all, parity checking, ``fetch_ready`` and every latency are as
-with marks_off at 0. Clearing marks_off invalidates nothing, so the next
-fetch of a line that was filled while it was 1 returns that line's marks.
-The field lets the core run its decoder on its own length decode, for
-example while a suspected mispredecode is examined with debug reads,
-without emptying the array as enable at 0 would.
+While the core sees ``CTRL.marks_off`` at 1, every fetch returns no valid
+chunk (``mark_chunk_valid`` is 00, and every start bit, slot and overflow
+bit is 0), and nothing else changes: fills are accepted and kept, line
+valid bits are set, ``fill_done``, debug reads, invalidate-all, parity
+checking, ``fetch_ready`` and every latency are as with marks_off at 0.
+Clearing marks_off invalidates nothing, so the next fetch of a line that
+was filled while it was 1 returns that line's marks. The field lets the
+core run its decoder on its own length decode, for example while a
+suspected mispredecode is examined with debug reads, without emptying the
+array as enable at 0 would. It was added in release 1.2 by an ECO and is
+part of the RTL from release 2.0. Releases 1.0 and 1.1 read bit 3 as 0 and
+ignore writes to it.
 
 Requests into the core
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +400,8 @@ passes when it is sampled at edge ``r`` or later.
 
 A core reset clears every pipeline and every line valid bit. It also
 clears the core's copies of the ``CTRL`` fields (``CTRL.enable`` to 1,
-the others to 0). The synchronizers take the fabric's values again from
+``parity_inject`` and ``marks_off`` to 0, both synchronizer stages
+included). The synchronizers take the fabric's values again from
 edge ``r + 1``, so a fetch accepted at edge ``r + 1`` or later sees
 ``CTRL.marks_off`` as the fabric holds it. It does not
 clear the SRAMs. A fill write that has reached the bank registers when the

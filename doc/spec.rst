@@ -143,9 +143,9 @@ Line valid bits
 ---------------
 
 1,024 flops, one per line, sit beside the banks with two read ports, which
-are sampled at the SRAM access edge together with the enable. A line's bit
-is cleared at the edge after its first beat is accepted, and set by its
-write at edge 9 if the line is kept. Sampling the bit at the access edge
+are sampled at the SRAM access edge together with the enable and
+``CTRL.marks_off``. A line's bit is cleared at the edge after its first
+beat is accepted, and set by its write at edge 9 if the line is kept. Sampling the bit at the access edge
 makes a request that reads the old word always see the cleared bit, and a
 request that reads the new word always see the set bit. For each line in
 flight, ``mark_banks`` keeps a cancel flag that a newer first beat of the
@@ -198,7 +198,8 @@ Signal                           Direction    Scheme
 ================================ ============ ===========================
 ``CTRL.enable``                  hclk to clk  level, ``sync_2ff``
 ``CTRL.parity_inject``           hclk to clk  level, ``sync_2ff``
-``CTRL.marks_off`` (release 1.2) hclk to clk  level, ``sync_2ff``
+``CTRL.marks_off``               hclk to clk  level, its own ``sync_2ff``
+                                              in ``ctrl_core``
 core reset state                 clk to hclk  level, ``sync_2ff``
 sticky parity error              clk to hclk  level, ``sync_2ff``
 request (kind, line, chunk, tag) hclk to clk  four-phase handshake, held
@@ -207,6 +208,13 @@ request (kind, line, chunk, tag) hclk to clk  four-phase handshake, held
 acknowledge (word, tag)          clk to hclk  held data qualified by the
                                               synchronized acknowledge
 ================================ ============ ===========================
+
+``CTRL.marks_off`` is a register of ``ahb_regs``, written with
+``CTRL.enable`` and returned to 0 by a fabric reset. A core reset clears
+both stages of its synchronizer. ``mark_banks`` applies the core's copy
+where a fetch samples enable at its SRAM edge, so a fetch that samples it
+at 1 returns no valid chunk while fills, valid bits and the parity check go
+on as before.
 
 The handshake carries invalidate-all, the parity-error clear and debug
 reads. Each request carries a tag bit that toggles per request and comes
@@ -397,87 +405,12 @@ macro clock pins, behind their per-macro gates, hang on the register tree.
 Vt use: LVT for flops and clock buffers, SLVT only on critical paths (at
 most 28% of cells), RVT elsewhere.
 
-ECO
----
+Release 1.2
+-----------
 
-Release 1.2 adds ``CTRL.marks_off`` to release 1.1 as a metal-only ECO on
-the spare cells. Release 1.1 stays as it was built. Its RTL, constraints
-and scripts are not changed, and ``make`` rebuilds its routed database and
-compares the final DEF with the SHA-256 in ``eco/``. The change is held as
-patches in ``eco/``: one for the RTL, and one each for the testbench and
-the files it reads. ``make eco-src`` applies them to a copy of the
-sources in the ECO's build folder, and the copy is synthesized with the
-base's script and constraints. That netlist is the ECO's reference, and
-it is proved equal to the patched RTL.
-
-The ECO script (``flow/eco1.tcl``) reads release 1.1's routed database.
-It finds the nets that the change joins by query, connects the spare
-cells of three clusters to them, moves the clock pins of the three spare
-flops to free-running leaves, and stitches the flops into the scan
-chains. Only the nets whose pins changed lose their wires and are routed
-again. No cell is added, removed, moved or resized, so the fill cells
-stay as they are. The script then writes the DEF, the netlist and the
-scan chain table, and the GDS and the views are written from them as for
-release 1.1. The ECO has its own sign-off configuration
-(``signoff/pdec_eco1.toml``) with the same limits, a frozen table that
-holds every cell, pin, clock tree sink and the M8 and M9 grid to release
-1.1, and goals of no added, removed, moved or resized cell.
-
-In the RTL patch the field is a register of ``ahb_regs`` on ``hclk``,
-reset by the fabric reset and written with ``CTRL.enable``. It reaches the
-core through its own ``sync_2ff`` in ``ctrl_core``, and ``mark_banks``
-applies it where the fetch samples enable at its SRAM edge. In the
-routed netlist the field takes three flops, nine gates and a buffer of
-the 462 spare cells:
-
-* the register's next state, ``hresetn & (write ? hwdata[3] :
-  marks_off)``, with one AO22, one NAND2 and two inverters;
-* the read-back into ``hrdata[3]``, one OAI21 in place of the inverter
-  that loads the bit's register;
-* each synchronizer stage, whose flop has no reset, takes the core reset
-  through a NOR-type gate (a NOR2, and an AOI21 with one input on its tie
-  cell), as the synthesized ``sync_2ff`` does;
-* the enable sample takes ``core_enable & ~marks_off`` through a NAND2 and
-  an inverter.
-
-The spare flop of each cluster sits on the gated clock of its nearest
-function flop, so each of the three flops moves to the free-running leaf
-nearest to it. The fabric register uses cluster 38, the one nearest to
-``u_ahb_regs``, in the north pin channel between banks 2 and 3. The two
-stages use clusters 31 and 33, the two nearest to the enable sample
-(``u_mark_banks.second_enable``), in the central channel. Distances are
-Manhattan, between cell origins, in release 1.1's layout.
-
-================== ============================== ======= =================================== ===========
-Function           Spare cell                     Cluster Joins                               Distance
-================== ============================== ======= =================================== ===========
-CTRL[3] register   ``spare_38_flop``              38      ``u_ahb_regs.fabric_parity_inject`` 14.0 um
-next state         ``spare_38_mux``               38      the write select of ``CTRL``        14.1 um
-next state         ``spare_38_nand2``             38      the fabric reset (``hresetn``)      12.0 um
-next state         ``spare_38_inv_0``, ``_inv_1`` 38      the register                        2.1, 1.8 um
-read-back          ``spare_38_oai21``             38      ``u_ahb_regs.hrdata[3]``            19.3 um
-crossing driver    ``spare_38_buf``               38      the register                        1.4 um
-first stage        ``spare_31_flop``              31      ``u_mark_banks.second_enable``      20.1 um
-first stage reset  ``spare_31_nor2``              31      the first stage                     1.2 um
-second stage       ``spare_33_flop``              33      ``u_mark_banks.second_enable``      6.4 um
-second stage reset ``spare_33_aoi21``             33      the second stage                    2.9 um
-enable sample gate ``spare_33_nand2``, ``_inv_0`` 33      ``u_mark_banks.second_enable``      4.1, 5.1 um
-================== ============================== ======= =================================== ===========
-
-================= ======================= ========== ====================
-Flop              Clock leaf              Clock      Nearest sink, driver
-================= ======================= ========== ====================
-``spare_38_flop`` ``clknet_leaf_8_hclk``  ``hclk``   9.3 um, 11.0 um
-``spare_31_flop`` ``clknet_leaf_80_clk``  ``clk``    0.7 um, 3.3 um
-``spare_33_flop`` ``clknet_leaf_121_clk`` ``clk``    1.4 um, 3.6 um
-================= ======================= ========== ====================
-
-The register drives its read-back, its own next state, the first stage
-60 um away across the channel, and the next flop of its scan chain. That
-load is more than its flop drives within the 200 ps slew limit, so the
-cluster's buffer drives the wire to the first stage. The fabric register
-joins the ``hclk`` chain (chain 7, then 133 flops) and both stages join
-chain 5 in order (then 1,365 flops), each at the link that its position
-lengthens least. The chain leaves the first stage only into the second,
-so no chain ends on a synchronizer's first stage.
-
+Release 1.2 was release 1.1's routed database with ``CTRL.marks_off``
+added by a metal-only ECO on 13 spare cells. No cell was added, removed,
+moved or resized, and only the nets whose pins changed were routed again.
+Release 1.2 is built from its own commit, d8ec673, with ``make signoff``,
+and this document at that commit maps each function of the field to its
+spare cell. From release 2.0 the field is part of the RTL (see Crossings).

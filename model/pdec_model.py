@@ -360,31 +360,43 @@ class FetchWindow:
     starts: int          # 32 bits, bit k for byte k of the window
     slots: tuple         # four FetchSlot
     overflow: tuple      # overflow flag of the first and second chunk
+    chunk_valid: tuple   # first and second chunk
+    parity_error: int    # a chunk of a valid line has odd parity
 
 
-def fetch_align(marks, next_marks, fetch_address):
+def fetch_align(marks, next_marks, fetch_address, line_valid=(True, True), enable=True, marks_off=False):
     """Window seen by the decoder for a fetch at fetch_address.
 
-    A slot that is empty or ends below the fetch byte is all zero. Only
-    direct branches (types 1 to 3) get a target; the others show 0."""
+    line_valid, enable and marks_off are the core's view at the SRAM edge. A
+    chunk that is not valid shows no start, slot or overflow. A slot that is
+    empty or ends below the fetch byte is all zero. Only direct branches
+    (types 1 to 3) get a target; the others show 0. A parity failure on a
+    valid line is reported whatever enable and marks_off are."""
     chunk = fetch_address >> 4 & 3
-    first = unpack_mark(marks[chunk])
-    second = unpack_mark(marks[chunk + 1] if chunk < 3 else next_marks[0])
+    halves = (unpack_mark(marks[chunk]), unpack_mark(marks[chunk + 1] if chunk < 3 else next_marks[0]))
     fetch_byte = fetch_address & 0xF
     base = fetch_address & ~0xF & ((1 << ADDRESS_BITS) - 1)
 
-    starts = first["starts"] & ~((1 << fetch_byte) - 1) & 0xFFFF
-    starts |= second["starts"] << 16
+    shown = enable and not marks_off
+    chunk_valid = tuple(int(shown and valid and fields["parity_ok"]) for valid, fields in zip(line_valid, halves))
+    parity_error = int(any(valid and not fields["parity_ok"] for valid, fields in zip(line_valid, halves)))
+
+    starts = 0
+    if chunk_valid[0]:
+        starts |= halves[0]["starts"] & ~((1 << fetch_byte) - 1) & 0xFFFF
+    if chunk_valid[1]:
+        starts |= halves[1]["starts"] << 16
 
     slots = []
-    for half, fields in enumerate((first, second)):
+    for half, fields in enumerate(halves):
         for branch_type, end, offset in fields["marks"]:
             window_end = end + 16 * half
-            if branch_type == NONE or window_end < fetch_byte:
+            if not chunk_valid[half] or branch_type == NONE or window_end < fetch_byte:
                 slots.append(FetchSlot(0, 0, 0))
                 continue
             target = 0
             if branch_type in (CONDITIONAL, DIRECT_JUMP, DIRECT_CALL):
                 target = (base + 16 * half + _signed(offset, 16)) % (1 << ADDRESS_BITS)
             slots.append(FetchSlot(branch_type, window_end, target))
-    return FetchWindow(starts, tuple(slots), (first["overflow"], second["overflow"]))
+    overflow = tuple(fields["overflow"] if valid else 0 for valid, fields in zip(chunk_valid, halves))
+    return FetchWindow(starts, tuple(slots), overflow, chunk_valid, parity_error)

@@ -177,6 +177,21 @@ def check_rules():
     expect("fetch starts", window.starts & 0xFFFF, 0xFFF8)
     expect("fetch slot 0", window.slots[0], model.FetchSlot(0, 0, 0))
     expect("fetch slot 2", window.slots[2], model.FetchSlot(model.CONDITIONAL, 17, 0x123456789AC2))
+    expect("fetch chunks", window.chunk_valid, (1, 1))
+
+    # marks_off hides both chunks as enable 0 does, and shows them again when cleared
+    next_words = model.line_marks(line)
+    empty = (0, (model.FetchSlot(0, 0, 0),) * 4, (0, 0), (0, 0), 0)
+    hidden = model.fetch_align(words, next_words, 0x123456789AB3, marks_off=True)
+    expect("marks_off window", (hidden.starts, hidden.slots, hidden.overflow, hidden.chunk_valid, hidden.parity_error), empty)
+    expect("enable 0", model.fetch_align(words, next_words, 0x123456789AB3, enable=False), hidden)
+    expect("marks_off cleared", model.fetch_align(words, next_words, 0x123456789AB3, marks_off=False), window)
+
+    # parity of a valid line is still judged while marks_off is 1
+    bad_words = words[:3] + [words[3] ^ 1]
+    expect("marks_off parity", model.fetch_align(bad_words, next_words, 0x123456789AB3, marks_off=True).parity_error, 1)
+    expect("invalid line parity", model.fetch_align(bad_words, next_words, 0x123456789AB3, (False, True)).parity_error, 0)
+    expect("parity chunk", model.fetch_align(bad_words, next_words, 0x123456789AB3).chunk_valid, (0, 1))
     return errors
 
 

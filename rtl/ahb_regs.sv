@@ -18,6 +18,7 @@ module ahb_regs (
   // held levels and request to the core
   output logic        fabric_enable,
   output logic        fabric_parity_inject,
+  output logic        fabric_marks_off,
   output logic        fabric_request,
   output logic [1:0]  fabric_kind,
   output logic [9:0]  fabric_line,
@@ -109,6 +110,7 @@ module ahb_regs (
       holdoff <= RESET_QUIET_CYCLES;
       fabric_enable <= 1'b1;
       fabric_parity_inject <= 1'b0;
+      fabric_marks_off <= 1'b0;
       fabric_line <= '0;
       fabric_chunk <= '0;
     end else begin
@@ -133,6 +135,7 @@ module ahb_regs (
         if (evaluate_target[0]) begin
           fabric_enable <= hwdata[0];
           fabric_parity_inject <= hwdata[2];
+          fabric_marks_off <= hwdata[3];
         end
         if (evaluate_target[2]) begin
           fabric_line <= hwdata[9:0];
@@ -200,6 +203,7 @@ module ahb_regs (
     if (hit_ctrl) begin
       read_value[0] = fabric_enable;
       read_value[2] = fabric_parity_inject;
+      read_value[3] = fabric_marks_off;
     end
     if (hit_status) begin
       read_value[0] = in_reset_sync;

@@ -6,6 +6,7 @@ module ctrl_core (
   // held levels and request from the fabric
   input  logic        fabric_enable,
   input  logic        fabric_parity_inject,
+  input  logic        fabric_marks_off,
   input  logic        fabric_request,
   input  logic [1:0]  fabric_kind,
   input  logic [9:0]  fabric_line,
@@ -21,6 +22,7 @@ module ctrl_core (
   // core-side controls
   output logic        core_enable,
   output logic        core_parity_inject,
+  output logic        core_marks_off,
   output logic        invalidate,
   output logic        debug_request,
   output logic [9:0]  debug_line,
@@ -57,6 +59,16 @@ module ctrl_core (
     .rst      (rst),
     .async_in (fabric_parity_inject),
     .sync_out (core_parity_inject)
+  );
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_marks_off_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (fabric_marks_off),
+    .sync_out (core_marks_off)
   );
 
   // enable as seen by the core, one edge behind the synchronizer so that

@@ -8,6 +8,7 @@ module mark_banks #(
 
   // control
   input  logic         core_enable,
+  input  logic         core_marks_off,
   input  logic         invalidate,
 
   // line events from fill_in
@@ -305,7 +306,7 @@ module mark_banks #(
     second_chunk <= first_chunk;
     second_valid0 <= valid0;
     second_valid1 <= valid1;
-    second_enable <= core_enable;
+    second_enable <= core_enable & ~core_marks_off;
   end
 
   logic       third_fetch;

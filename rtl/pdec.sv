@@ -205,6 +205,7 @@ module pdec #(
 
   // mark banks
   logic        core_enable;
+  logic        core_marks_off;
   logic        invalidate;
   logic        unit_fill_done;
   logic        banks_ready;
@@ -233,6 +234,7 @@ module pdec #(
     .port_rst       (~rst_n),
     .scan_en        (scan_en),
     .core_enable    (core_enable),
+    .core_marks_off (core_marks_off),
     .invalidate     (invalidate),
     .first_take     (first_take),
     .first_line     (first_line),
@@ -312,6 +314,7 @@ module pdec #(
   // control, fabric side and core side
   logic        fabric_enable;
   logic        fabric_parity_inject;
+  logic        fabric_marks_off;
   logic        fabric_request;
   logic [1:0]  fabric_kind;
   logic [9:0]  fabric_line;
@@ -338,6 +341,7 @@ module pdec #(
     .hresp                (hresp),
     .fabric_enable        (fabric_enable),
     .fabric_parity_inject (fabric_parity_inject),
+    .fabric_marks_off     (fabric_marks_off),
     .fabric_request       (fabric_request),
     .fabric_kind          (fabric_kind),
     .fabric_line          (fabric_line),
@@ -356,6 +360,7 @@ module pdec #(
     .scan_en              (scan_en),
     .fabric_enable        (fabric_enable),
     .fabric_parity_inject (fabric_parity_inject),
+    .fabric_marks_off     (fabric_marks_off),
     .fabric_request       (fabric_request),
     .fabric_kind          (fabric_kind),
     .fabric_line          (fabric_line),
@@ -367,6 +372,7 @@ module pdec #(
     .parity_error         (core_parity_error),
     .core_enable          (core_enable),
     .core_parity_inject   (core_parity_inject),
+    .core_marks_off       (core_marks_off),
     .invalidate           (invalidate),
     .debug_request        (debug_request),
     .debug_line           (debug_line),

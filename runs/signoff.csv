@@ -19,23 +19,3 @@ pdec,setup_slack_ns,0.009892
 pdec,synth_cells,47868
 pdec,timed_endpoints,41926
 pdec,wire_length_um,663056
-pdec_eco1,bench_fetch_latency_cycles,6
-pdec_eco1,bench_fetch_windows_per_cycle,1
-pdec_eco1,bench_fill_latency_cycles,8
-pdec_eco1,bench_redirect_latency_cycles,3
-pdec_eco1,bench_scan_cycles_per_line,2
-pdec_eco1,bench_scan_window_bytes,32
-pdec_eco1,cell_area_um2,8791.74
-pdec_eco1,core_area_um2,34513.2
-pdec_eco1,die_area_um2,35386.4
-pdec_eco1,excepted_endpoints,376
-pdec_eco1,exceptions,8
-pdec_eco1,hold_slack_ns,0.021463
-pdec_eco1,max_delays_ns,1
-pdec_eco1,period_ns,1
-pdec_eco1,power_mw,44.2426
-pdec_eco1,scan_cycles_per_window,1
-pdec_eco1,setup_slack_ns,0.009888
-pdec_eco1,synth_cells,47979
-pdec_eco1,timed_endpoints,41938
-pdec_eco1,wire_length_um,663366

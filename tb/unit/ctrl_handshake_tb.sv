@@ -46,6 +46,7 @@ module ctrl_handshake_tb;
 
   logic        fabric_enable;
   logic        fabric_parity_inject;
+  logic        fabric_marks_off;
   logic        fabric_request;
   logic [1:0]  fabric_kind;
   logic [9:0]  fabric_line;
@@ -57,6 +58,7 @@ module ctrl_handshake_tb;
   logic        parity_error;
   logic        core_enable;
   logic        core_parity_inject;
+  logic        core_marks_off;
   logic        invalidate;
   logic        debug_request;
   logic [9:0]  debug_line;
@@ -81,6 +83,7 @@ module ctrl_handshake_tb;
     .hresp                (hresp),
     .fabric_enable        (fabric_enable),
     .fabric_parity_inject (fabric_parity_inject),
+    .fabric_marks_off     (fabric_marks_off),
     .fabric_request       (fabric_request),
     .fabric_kind          (fabric_kind),
     .fabric_line          (fabric_line),
@@ -99,6 +102,7 @@ module ctrl_handshake_tb;
     .scan_en              (1'b0),
     .fabric_enable        (fabric_enable),
     .fabric_parity_inject (fabric_parity_inject),
+    .fabric_marks_off     (fabric_marks_off),
     .fabric_request       (fabric_request),
     .fabric_kind          (fabric_kind),
     .fabric_line          (fabric_line),
@@ -110,6 +114,7 @@ module ctrl_handshake_tb;
     .parity_error         (parity_error),
     .core_enable          (core_enable),
     .core_parity_inject   (core_parity_inject),
+    .core_marks_off       (core_marks_off),
     .invalidate           (invalidate),
     .debug_request        (debug_request),
     .debug_line           (debug_line),
@@ -181,6 +186,47 @@ module ctrl_handshake_tb;
     end
     enable_last <= core_enable;
     invalidate_last <= invalidate;
+  end
+
+  // marks_off reaches the core two edges after it is sampled, and a core
+  // reset clears both stages
+  logic [1:0] marks_seen;
+  logic [1:0] reset_seen;
+  logic       marks_expected;
+  int         marks_checks;
+  int         marks_high;
+  int         marks_reset_clears;
+
+  always @(posedge clk) begin
+    marks_seen <= {marks_seen[0], fabric_marks_off};
+    reset_seen <= {reset_seen[0], rst_q};
+  end
+
+  always @(negedge clk) begin
+    if (!$isunknown({marks_seen, reset_seen})) begin
+      marks_expected = marks_seen[1] & ~reset_seen[1] & ~reset_seen[0];
+      marks_checks++;
+      marks_high += marks_expected;
+      marks_reset_clears += marks_seen[1] & (reset_seen[1] | reset_seen[0]);
+      if (core_marks_off !== marks_expected) begin
+        fail($sformatf("core marks_off %b, expected %b", core_marks_off, marks_expected));
+      end
+    end
+  end
+
+  // a fabric reset clears the register at its first edge
+  logic hresetn_seen;
+  int   marks_fabric_clears;
+
+  always @(posedge hclk) begin
+    if (hresetn_seen === 1'b0) begin
+      if (fabric_marks_off !== 1'b0) begin
+        fail("fabric marks_off not 0 after an edge that sampled hresetn low");
+      end
+    end else if (hresetn === 1'b0 && fabric_marks_off === 1'b1) begin
+      marks_fabric_clears++;
+    end
+    hresetn_seen = hresetn;
   end
 
   // outputs during a fabric reset: OKAY after every edge that samples hresetn
@@ -317,6 +363,16 @@ module ctrl_handshake_tb;
     #1;
   endtask
 
+  // the core's copy five core cycles after the data phase of a CTRL write
+  task automatic expect_core_marks_off(input logic value);
+    repeat (5) @(posedge clk);
+    #1;
+    checks++;
+    if (core_marks_off !== value) begin
+      fail($sformatf("core marks_off %b five cycles after the write, expected %b", core_marks_off, value));
+    end
+  endtask
+
   int base_invalidates;
   int base_served;
   logic [31:0] value;
@@ -412,6 +468,101 @@ module ctrl_handshake_tb;
       fail("parity inject not seen by the core");
     end
     write_register(12'h000, 32'h0000_0001, 1'b0);
+
+    // marks_off set and cleared: read back, seen by the core, no invalidate
+    base_invalidates = invalidate_count;
+    write_register(12'h000, 32'h0000_0009, 1'b0);
+    expect_register(12'h000, 32'hFFFF_FFFF, 32'h0000_0009);
+    expect_register(12'h004, 32'h8, 32'h0);
+    expect_core_marks_off(1'b1);
+    checks++;
+    if (core_enable !== 1'b1 || core_parity_inject !== 1'b0) begin
+      fail("marks_off changed the core's enable or parity inject");
+    end
+    write_register(12'h000, 32'h0000_0001, 1'b0);
+    expect_register(12'h000, 32'hFFFF_FFFF, 32'h0000_0001);
+    expect_core_marks_off(1'b0);
+    checks++;
+    if (invalidate_count != base_invalidates) begin
+      fail("marks_off set and cleared made an invalidate");
+    end
+
+    // marks_off beside invalidate-all, enable 0 and parity inject in one write
+    base_invalidates = invalidate_count;
+    write_register(12'h000, 32'h0000_000B, 1'b0);
+    expect_register(12'h000, 32'hFFFF_FFFF, 32'h0000_0009);
+    checks++;
+    if (invalidate_count != base_invalidates + 1) begin
+      fail("invalidate-all with marks_off did not invalidate once");
+    end
+    write_register(12'h000, 32'h0000_000C, 1'b0);
+    expect_register(12'h000, 32'hFFFF_FFFF, 32'h0000_000C);
+    expect_core_marks_off(1'b1);
+    @(posedge clk);
+    #1;
+    checks++;
+    if (core_enable !== 1'b0 || core_parity_inject !== 1'b1) begin
+      fail("enable 0 and parity inject with marks_off not seen by the core");
+    end
+    write_register(12'h000, 32'h0000_0000, 1'b0);
+    expect_core_marks_off(1'b0);
+    checks++;
+    if (core_enable !== 1'b0) begin
+      fail("clearing marks_off changed the core's enable");
+    end
+    base_invalidates = invalidate_count;
+    write_register(12'h000, 32'h0000_0001, 1'b0);
+    repeat (6) @(posedge clk);
+    checks++;
+    if (core_enable !== 1'b1 || invalidate_count != base_invalidates + 1) begin
+      fail("core enable rise after marks_off without exactly one invalidate");
+    end
+
+    // writes with an ERROR response leave marks_off alone
+    write_register(12'h000, 32'h0000_0009, 1'b0);
+    transfer(1'b1, 12'h000, 32'h0000_0001, 3'd1, error, value, waits);
+    checks++;
+    if (!error) begin
+      fail("halfword write accepted");
+    end
+    write_register(12'h001, 32'h0000_0001, 1'b1);
+    expect_register(12'h000, 32'hFFFF_FFFF, 32'h0000_0009);
+
+    // core resets while marks_off is set: the core's copy clears and comes
+    // back, the register is not touched
+    for (int round = 0; round < 20; round++) begin
+      repeat ($urandom_range(0, 3)) @(posedge clk);
+      core_reset_pulse($urandom_range(1, 6));
+      expect_core_marks_off(1'b1);
+      expect_register(12'h000, 32'hFFFF_FFFF, 32'h0000_0009);
+    end
+
+    // fabric resets while marks_off is set: the core sees 0 within five
+    // core cycles of the first edge, and CTRL reads its reset value
+    for (int round = 0; round < 10; round++) begin
+      write_register(12'h000, 32'h0000_0009, 1'b0);
+      expect_core_marks_off(1'b1);
+      wait_hclk(1);
+      hresetn = 1'b0;
+      @(posedge hclk);
+      fork
+        begin
+          repeat ($urandom_range(0, 2)) @(posedge hclk);
+          #1;
+          hresetn = 1'b1;
+        end
+        begin
+          repeat (5) @(posedge clk);
+          #1;
+          checks++;
+          if (core_marks_off !== 1'b0) begin
+            fail("core marks_off not 0 five cycles after a fabric reset");
+          end
+        end
+      join
+      expect_register(12'h000, 32'hFFFF_FFFF, 32'h0000_0001);
+    end
+    wait_hclk(20);
 
     // sticky parity error: set, read without a debug read, clear, read at once
     @(negedge clk);
@@ -607,11 +758,16 @@ module ctrl_handshake_tb;
 
     // random mix of reads and requests
     for (int round = 0; round < ROUNDS; round++) begin
-      case ($urandom_range(0, 4))
+      case ($urandom_range(0, 5))
         0: debug_read($urandom_range(0, 1023), $urandom_range(0, 3));
         1: expect_register(12'h008, 32'h0, 32'h0);
         2: write_register(12'h000, 32'h0000_0003, 1'b0);
         3: write_register(12'h004, 32'h0000_0004, 1'b0);
+        4: begin
+          value = $urandom_range(0, 1) ? 32'h0000_0009 : 32'h0000_0001;
+          write_register(12'h000, value, 1'b0);
+          expect_register(12'h000, 32'hFFFF_FFFF, value);
+        end
         default: generation++;
       endcase
     end
@@ -619,7 +775,10 @@ module ctrl_handshake_tb;
     $display("ctrl_handshake_tb: %0d checks, %0d debug reads served, %0d invalidates", checks, debug_served, invalidate_count);
     $display("core resets in a read: long %0d/20 ERROR, short %0d ERROR and %0d OKAY", long_errors, short_errors, short_okays);
     $display("fabric resets whose first edge met a wait state: %0d", first_edge_waits);
-    if (errors != 0 || long_errors < 10 || short_okays < 5 || first_edge_waits < 10) begin
+    $display("marks_off: %0d core edges checked, %0d high, %0d cleared by a core reset, %0d fabric resets while set",
+             marks_checks, marks_high, marks_reset_clears, marks_fabric_clears);
+    if (errors != 0 || long_errors < 10 || short_okays < 5 || first_edge_waits < 10 || marks_high == 0 ||
+        marks_reset_clears < 20 || marks_fabric_clears < 10) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
     end

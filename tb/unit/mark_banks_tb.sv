@@ -15,6 +15,7 @@ module mark_banks_tb;
   logic         rst;
   logic         port_rst;
   logic         core_enable;
+  logic         core_marks_off;
   logic         invalidate;
   logic         first_take;
   logic [9:0]   first_line;
@@ -49,6 +50,7 @@ module mark_banks_tb;
     .port_rst       (port_rst),
     .scan_en        (1'b0),
     .core_enable    (core_enable),
+    .core_marks_off (core_marks_off),
     .invalidate     (invalidate),
     .first_take     (first_take),
     .first_line     (first_line),
@@ -125,6 +127,12 @@ module mark_banks_tb;
   int          done_checked;
   int          drops;
   int          parity_checked;
+  int          hidden_chunks;
+  int          hidden_parity;
+  int          hidden_fills;
+  int          marks_off_changes;
+  int          shown_after;
+  bit          filled_hidden [1024];
 
   // debug request in flight, with the stored word before every edge
   bit          debug_busy;
@@ -214,6 +222,12 @@ module mark_banks_tb;
       core_enable = 1'b1;
     end
     invalidate = ($urandom_range(0, 999) == 0);
+
+    // marks_off set now and then for some tens of cycles
+    if (core_marks_off ? $urandom_range(0, 39) == 0 : $urandom_range(0, 199) == 0) begin
+      core_marks_off = ~core_marks_off;
+      marks_off_changes++;
+    end
 
     // fill beats, one per cycle, lines no closer than the scan allows
     offer_second = pending && (cycle - last_first_cycle >= 1) && (cycle - last_take_cycle >= LINE_GAP) && $urandom_range(0, 3) != 0;
@@ -321,6 +335,8 @@ module mark_banks_tb;
         end
         if (flight[index].kept) begin
           model_valid[flight[index].line] = 1'b1;
+          hidden_fills += core_marks_off;
+          filled_hidden[flight[index].line] = core_marks_off;
         end else begin
           drops++;
         end
@@ -389,9 +405,18 @@ module mark_banks_tb;
     result.word1 = model_word[sample_line1][chunk1];
     result.known0 = model_known[sample_line0][sample_chunk];
     result.known1 = model_known[sample_line1][chunk1];
-    result.ok[0] = model_valid[sample_line0] && core_enable && result.known0 && even_parity(result.word0);
-    result.ok[1] = model_valid[sample_line1] && core_enable && result.known1 && even_parity(result.word1);
+    result.ok[0] = model_valid[sample_line0] && core_enable && !core_marks_off && result.known0 && even_parity(result.word0);
+    result.ok[1] = model_valid[sample_line1] && core_enable && !core_marks_off && result.known1 && even_parity(result.word1);
     result.parity_fail = (model_valid[sample_line0] && !even_parity(result.word0)) || (model_valid[sample_line1] && !even_parity(result.word1));
+    if (core_marks_off) begin
+      hidden_chunks += (model_valid[sample_line0] && core_enable && result.known0 && even_parity(result.word0)) +
+                       (model_valid[sample_line1] && core_enable && result.known1 && even_parity(result.word1));
+      hidden_parity += result.parity_fail;
+    end else if ((result.ok[0] && filled_hidden[sample_line0]) || (result.ok[1] && filled_hidden[sample_line1])) begin
+      shown_after++;
+    end
+    filled_hidden[sample_line0] &= !result.ok[0];
+    filled_hidden[sample_line1] &= !result.ok[1];
     expect_read[cycle + 3] = result;
   endtask
 
@@ -499,6 +524,12 @@ module mark_banks_tb;
     end
     errors = 0;
     core_enable = 1'b1;
+    core_marks_off = 1'b0;
+    hidden_chunks = 0;
+    hidden_parity = 0;
+    hidden_fills = 0;
+    marks_off_changes = 0;
+    shown_after = 0;
     last_take_cycle = -10;
     last_first_cycle = -10;
     reset_from = 0;
@@ -534,8 +565,11 @@ module mark_banks_tb;
              SCAN_BYTES, reads_checked, debug_checked, done_checked, drops, parity_checked);
     $display("mark_banks_tb SCAN_BYTES=%0d: %0d resets, %0d fill_done pulses cleared by port_rst alone", SCAN_BYTES,
              reset_count, hidden_done);
+    $display("mark_banks_tb SCAN_BYTES=%0d: marks_off changed %0d times, %0d chunks of valid lines hidden, %0d parity failures and %0d fills kept while set, %0d shown after the clear",
+             SCAN_BYTES, marks_off_changes, hidden_chunks, hidden_parity, hidden_fills, shown_after);
     if (errors != 0 || reads_checked < CYCLES / 4 || debug_checked < CYCLES / 200 || drops == 0 || parity_checked == 0 ||
-        reset_count < 6 || hidden_done < 3) begin
+        reset_count < 6 || hidden_done < 3 || marks_off_changes < 100 || hidden_chunks == 0 || hidden_parity == 0 ||
+        hidden_fills == 0 || shown_after == 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
     end

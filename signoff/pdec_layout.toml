@@ -1,44 +1,18 @@
-include = "signoff/pdec.limits.toml"
-name = "pdec_eco1"
-design = "$build/src/design.json"
-
-# release 1.2: release 1.1's routed database with CTRL.marks_off added by a metal-only ECO on the spare cells
+# one layout, signed off at both grades: the build folder, which a trial layout can replace with -D build=FOLDER
 [vars]
-build = "build/pdec_eco1"
+build = "build/pdec"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
 
-# a metal-only change: every cell of release 1.1 in its place, the pins, outline and grid as they were
-[frozen]
-start = "build/pdec/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V8"]
-except = ["spare_38_flop", "spare_31_flop", "spare_33_flop"]
-reason = "the three spare flops that hold CTRL.marks_off and its synchronizer move from the gated clock nets that release 1.0 gave them to free-running leaves of hclk and clk, so they are new sinks of the clock tree"
-
-# the ECO adds, removes, moves and resizes no cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
+# the core clock's period in ps comes from the grade's configuration, and the constraints take every clk port
+# budget from it
 [[mode]]
 name = "func"
 sdc = ["constraints/pdec_func.sdc"]
+vars = { CLK_PERIOD = "$clk_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -51,31 +25,24 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_pct = [0, 25]
 
 # scan ports are static in functional mode; they take the shift mode's share of the period
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
+input_pct = [0, 20]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.2]
+output_pct = [0, 20]
 
 # clock-domain crossings between clk and hclk (see the specification, Crossings)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.fabric_enable", "u_ahb_regs.fabric_parity_inject", "u_ahb_regs.fabric_request", "u_ctrl_core.core_acknowledge", "u_ctrl_core.parity_error", "rst_q"]
-reason = "levels into two-flop synchronizers: enable, parity inject and the request to clk; the acknowledge, the sticky parity error and the core's reset state to hclk"
-
-# CTRL.marks_off from release 1.2: the fabric register is the spare flop of cluster 38, and the two stages are
-# the spare flops of clusters 31 and 33 beside the enable sample (see the specification, ECO)
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_38_flop"]
-reason = "CTRL.marks_off, a level held in the fabric register, into its own two-flop synchronizer on clk"
+from = ["u_ahb_regs.fabric_enable", "u_ahb_regs.fabric_parity_inject", "u_ahb_regs.fabric_marks_off", "u_ahb_regs.fabric_request", "u_ctrl_core.core_acknowledge", "u_ctrl_core.parity_error", "rst_q"]
+reason = "levels into two-flop synchronizers: enable, parity inject, marks off and the request to clk; the acknowledge, the sticky parity error and the core's reset state to hclk"
 
 [[crossing]]
 scheme = "qualified"
@@ -111,15 +78,15 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 sources.VDD = [["M9", 27.480, 26.080], ["M9", 70.680, 26.080], ["M9", 124.680, 26.080], ["M9", 178.680, 26.080], ["M9", 221.880, 26.080], ["M9", 275.880, 26.080], ["M9", 27.480, 76.080], ["M9", 70.680, 76.080], ["M9", 124.680, 76.080], ["M9", 178.680, 76.080], ["M9", 221.880, 76.080], ["M9", 275.880, 76.080]]
 sources.VSS = [["M9", 46.280, 51.080], ["M9", 100.280, 51.080], ["M9", 154.280, 51.080], ["M9", 197.480, 51.080], ["M9", 251.480, 51.080], ["M9", 46.280, 101.080], ["M9", 100.280, 101.080], ["M9", 154.280, 101.080], ["M9", 197.480, 101.080], ["M9", 251.480, 101.080]]
 
-# hand-off views of release 1.2, copied from the ECO's build by make eco-views-commit
+# hand-off views for the core, copied from the build by make views-commit
 [[rebuilt]]
-committed = "views/eco1/pdec.lef"
+committed = "views/pdec.lef"
 built = "$build/views/pdec.lef"
 
 [[rebuilt]]
-committed = "views/eco1/pdec_ss.lib"
+committed = "views/pdec_ss.lib"
 built = "$build/views/pdec_ss.lib"
 
 [[rebuilt]]
-committed = "views/eco1/pdec_ff.lib"
+committed = "views/pdec_ff.lib"
 built = "$build/views/pdec_ff.lib"

@@ -1,1 +1,0 @@
-1ec7cfec9ca40070fbe810d99c9d8a73232a19752effc6f127aac272bf5ec20d
