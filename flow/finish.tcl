@@ -125,3 +125,16 @@ report_tns
 if {$electrical} {
   error "final: $electrical pins over the slew, capacitance or fanout limits; see final_electrical.rpt"
 }
+
+# the 1.0 GHz grade on the same parasitics: the constraints read again at its period, after the parasitics,
+# since a load set after them is timed wrongly until they are read again
+set closing_period $::env(CLK_PERIOD)
+set ::env(CLK_PERIOD) 1000
+read_spef $build/final.spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/final_setup_1000.rpt
+set figures [open $reports/final_figures.txt a]
+puts $figures "setup_wns_1000_ps [sta::worst_slack -max -corner slow]"
+close $figures
+set ::env(CLK_PERIOD) $closing_period

@@ -60,5 +60,43 @@ foreach {net_name shift} {VDD 0.0 VSS 25.0} {
 }
 close $record
 
+# no signal wire in the north and south strips between the outer rows and the die edge, where the router's
+# extractor drops the coupling to the wires beneath. The blockage comes after the grid, whose outer rails it
+# would cut, and leaves M5 and M7 open for the north pins; the west and east strips stay open for their pins.
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+foreach {strip_y0 strip_y1} [list [$die yMin] [$core yMin] [$core yMax] [$die yMax]] {
+  foreach layer {M2 M4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] $strip_y0 [$die xMax] $strip_y1
+  }
+}
+
+# north pins over the macros can't leave south on M5, whose macro straps stand there, so M6 keeps a window
+# under each north pin, no wider than a via's landing, along which no wire can run
+set window_margin [expr {round(0.1 * $dbu)}]
+set windows {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] in {M5 M7} && [$box yMax] == [$die yMax]} {
+        lappend windows [list [expr {[$box xMin] - $window_margin}] [expr {[$box xMax] + $window_margin}]]
+      }
+    }
+  }
+}
+set windows [lsort -integer -index 0 $windows]
+set m6 [$tech findLayer M6]
+odb::dbObstruction_create $block $m6 [$die xMin] [$die yMin] [$die xMax] [$core yMin]
+set x0 [$die xMin]
+foreach window $windows {
+  lassign $window window_x0 window_x1
+  if {$window_x0 > $x0} {
+    odb::dbObstruction_create $block $m6 $x0 [$core yMax] $window_x0 [$die yMax]
+  }
+  set x0 [expr {max($x0, $window_x1)}]
+}
+odb::dbObstruction_create $block $m6 $x0 [$core yMax] [$die xMax] [$die yMax]
+puts "pdn: north and south strips blocked on M2, M4 and M6, with [llength $windows] M6 windows under the north pins"
+
 write_db $build/3_pdn.odb
 write_def $build/3_pdn.def

@@ -29,6 +29,8 @@ detailed_placement
 estimate_parasitics -placement
 set before_repair [list [sta::worst_slack -max] [sta::total_negative_slack -max]]
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/place_setup_before_repair.rpt
+source flow/path_groups.tcl
+report_path_groups $reports/place_groups_before_repair.txt
 
 # setup repair only where the placement misses; with ideal clocks a repair of met
 # paths only moves cells to faster Vt, and the clock tree stage repairs what the tree costs
@@ -65,6 +67,7 @@ if {![check_setup -verbose]} {
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $reports/place_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 > $reports/place_hold.rpt
+report_path_groups $reports/place_groups.txt
 set figures [open $reports/place_figures.txt w]
 puts $figures "before_repair_setup_wns_ps [lindex $before_repair 0]"
 puts $figures "before_repair_setup_tns_ps [lindex $before_repair 1]"
