@@ -225,3 +225,70 @@ F3   118 of 377 DRC windows unchecked on layout_8.  unchecked layout Seeded draw
                                                                      kit's deck covers all 43. The others keep                                 in 3 windows, a listed
                                                                      layout_8's coverage.                                                      miss
 ==== ============================================== ================ ============================================== ========================== ========================
+
+Release 2.0: the 1.1 GHz grade
+------------------------------
+
+Release 2.0 is one new layout, closed at 909 ps and signed off at 1.0 GHz
+and at 1.1 GHz, with ``CTRL.marks_off`` in the RTL. A reviewer with no
+part in the change read the requirements, the plan's section on the grade,
+both grades' limits, and the specification, interface, constraints, flow
+scripts and testbench, looking for timing, budget and mode-change faults,
+and showed four (G1 to G4). Three findings of the review of release 1.2
+carry over (H1 to H3), and rows F1 to F3 of that review are brought up to
+date. The results are those of the full sign-off runs on layout_9
+(``signoff_14`` at 1.0 GHz and ``signoff_15`` at 1.1 GHz in the run
+records) and of the layout_9 record.
+
+==== ============================================== ================ ============================================== ========================== ========================
+Id   Failing case                                   Severity         Fix                                            Covered by                 Result
+==== ============================================== ================ ============================================== ========================== ========================
+G1   A fill stage added by retiming moves           blocks the bench The fill stays at exactly 8 cycles. No RTL     the locked bench on the    pass at 1.0 GHz: bench
+     ``fill_done`` to edge 9, while the locked                       change was needed for timing (layout_9         RTL and both netlists      16 of 16, gatesim 24 of
+     bench (``FILL_LATENCY`` = 8) and the                            record), so no stage moved.                                               24; 8 cycles in every
+     interface require 8.                                                                                                                      run at 1.1 GHz, where two
+                                                                                                                                               runs fail on the bench's
+                                                                                                                                               clock (H4)
+G2   Budgets rounded in the plan (345 and 409 ps)   fails ``sdc``,   Every ``clk`` port's ``-max`` is its share of  sign-off ``sdc`` and       pass at both grades:
+     fall below the locked shares (345.42 and       or costs 50 ps   the mode's period, computed in the             ``slack``                  ``sdc`` 21 of 21,
+     409.05 ps) on 119 ports, and the fixed 550 ps                   constraints from ``CLK_PERIOD``; no figure is                             ``slack`` 36 of 36
+     fill delay leaves the fill logic 359 ps at                      typed in.
+     909 ps.
+G3   A blockage on the horizontal layers in every   routing fails    Only the north and south strips are blocked,   the router's markers and   pass: 0 markers, 0 edges
+     strip outside the rows covers the 798 west                      on M2, M4 and M6, with an M6 window under      overflow; sign-off         over their tracks; setup
+     and east pins on M4 and M6.                                     each north pin (the specification,             ``lvs`` ports; the flow    2.7 ps apart at 1.1 GHz,
+                                                                     Floorplan).                                    against sign-off           3.9 ps at 1.0 GHz (a
+                                                                                                                                               listed miss)
+G4   Spare flops on free-running leaves cannot be   latency under    Release 1.0's rule stays: each spare flop on   sign-off ``clocks``; the   pass: ``clocks`` 16 of
+     placed before the tree exists, and on the      OCV, port skew   the gated clock of its nearest function flop.  spare table of the         16, port skew 12.3 ps
+     roots they deepened the tree.                                                                                  integration notes
+H1   The bench's ``scan_window_bytes`` is inferred  weak bench       None in the locked bench. The grade's limits   sign-off ``goals``         pass: 2.0 cycles a line
+     from the fill latency, so a slower fill would                   add a goal of at most 2.0 on
+     halve the figure and ``scan_cycles_per_                         ``bench_max_scan_cycles_per_line``; the
+     window`` could pass a line scanned in four                      weakness is listed in the bench's notes.
+     cycles.
+H2   The own DRC check's M4.S.5 markers belong to   record           The row leaves ``signoff/pending`` with the    README, release 1.2        closed for release 2.0
+     release 1.2's reroute.                                          ECO; the README keeps it under release 1.2.
+H3   Two mutants survive (the enable                weak bench       None in the locked bench; both stay listed,    sign-off ``mutants``       open, listed: 29 of 30,
+     synchronizer's first-stage reset, the fabric                    with the loose enable window of the bench's                               control 19 of 20 at
+     tag toggle), and the bench's enable window is                   model.                                                                    1.0 GHz
+     six cycles where the interface gives five.
+H4   The locked bench's clock runs at 0.910 ns      fails the bench  None in the locked bench: the fault is listed  sign-off ``bench``,        open, listed in
+     when given 0.909 ns, because its half-cycle    at 1.1 GHz       in the bench's notes, the README and           ``coverage``, ``mutants``, ``signoff/pending``; all
+     delays are rounded to 1 ps, while its model                     ``signoff/pending``.                           ``gatesim`` at 1.1 GHz     16 runs pass at 0.910 ns
+     times edges at 0.909 ns. About 3,700 cycles
+     in, a ``CTRL`` change is expected at the
+     wrong edges, and two runs fail.
+F1   Flow against sign-off on release 1.1 lost      margin lost      North and south strips blocked (G3). On        the layout_9 record        closed at 1.1 GHz (2.7
+     10 ps on one M6 net in the strip above the                      layout_9 no signal wire runs in them but                                  ps); 3.9 ps at 1.0 GHz
+     top row.                                                        stubs of up to 1.5 um at the north pins.                                  on a port path, listed
+F2   The parity tree behind the bank read select    placement        Unchanged. On layout_9 it is again the worst   the layout_9 record        open: within the 5% of
+     has no place of its own, and its placed slack  sensitivity      placed path before repair (-42.2 ps, 4.6% of                              the grade before repair,
+     swings with the placement.                                      909 ps). The plan's fix, parity taken beside                              met after it
+                                                                     the select, was tried in a scratch trial: the
+                                                                     bank path rose to +22.9 ps, but the new
+                                                                     placement put branch extraction at -72.6 ps,
+                                                                     so it was not taken.
+F3   Windows that no DRC draw reaches.              unchecked layout Seeded draws chosen by screening on layout_9's the layout_9 DRC record     see the README's DRC row
+                                                                     GDS.
+==== ============================================== ================ ============================================== ========================== ========================

@@ -1,9 +1,9 @@
 Interface
 =========
 
-``pdec`` has one core clock domain (``clk``, 1.0 GHz) and one fabric clock
-domain (``hclk``, 400 MHz, asynchronous to ``clk``). Every port is sampled
-or driven on a rising edge of its own clock. All figures in this document
+``pdec`` has one core clock domain (``clk``, 1.0 GHz or 1.1 GHz by grade)
+and one fabric clock domain (``hclk``, 400 MHz, asynchronous to ``clk``).
+Every port is sampled or driven on a rising edge of its own clock. All figures in this document
 are for ``SCAN_BYTES`` = 32 unless stated. This document is written so that
 a testbench can check the block from its ports alone.
 
@@ -32,7 +32,7 @@ Core clock, reset and test
 ============= ===== ======================================================
 Port          Dir   Description
 ============= ===== ======================================================
-``clk``       in    Core clock, 1.0 GHz.
+``clk``       in    Core clock, 1.0 GHz or 1.1 GHz by grade.
 ``rst_n``     in    Core reset, active low, synchronous to ``clk``.
 ``test_mode`` in    Test mode. 0 in functional operation. At 1 with
                     ``scan_en`` at 0 the block works exactly as in

@@ -9,9 +9,10 @@ core. It also carries the core's 49-bit redirect bus from branch execution
 on the west to the fetch unit on the east, and has an AHB-Lite slave on the
 fabric clock for control and debug reads.
 
-The block is built flat in ASAP7 at 1.0 GHz. The port-level behaviour that
-verification relies on is given in the Interface document. This document
-gives the structure behind it.
+The block is built flat in ASAP7. One layout serves two grades of the core
+clock, 1.0 GHz and 1.1 GHz, and is closed at the faster one (909 ps). The
+port-level behaviour that verification relies on is given in the Interface
+document. This document gives the structure behind it.
 
 Configuration
 -------------
@@ -185,7 +186,8 @@ and runs at 2.5 ns, so all of it is reset straight from ``hresetn``, which
 lets the first address phase after the reset be taken. ``hreadyout`` and
 ``hresp`` are registers of that domain.
 
-The ``rst_n`` input budget is 250 ps, the project's own figure, because the
+The ``rst_n`` input budget is a quarter of the core clock's period (250 ps
+at 1.0 GHz, 227.25 ps at 1.1 GHz), the project's own figure, because the
 core's reset controller is a neighbour on the north edge and the pin
 reaches the port registers at the east and west edges within the same
 cycle.
@@ -261,6 +263,17 @@ and thermal sensor is centred at two thirds of the width from the west
 edge, at mid-height, in the central channel between bank 2's eastern
 macros. It has a placement blockage and a routing blockage on M1 to M3, and
 no station or repeater stands in it.
+
+The strips between the outer rows and the die edge on the north and south
+(y from 0 to 1.08 um and from 125.28 to 126.36 um) carry no signal wire.
+There the router's extractor gives a wire no coupling to the wires beneath,
+which cost release 1.1 10 ps of setup on one M6 net, so these strips have
+routing blockages on M2, M4 and M6. M6 keeps a window under each north pin,
+0.1 um beyond it on each side, because a pin over the macros can leave only
+upwards through M6 (the macros' M5 straps stand south of it); the router
+uses these windows for via landings and jogs under 2 um. M5 and M7 stay
+open for the north pins, and the west and east strips stay open for the M4
+and M6 pins of those edges.
 
 Pin plan
 ~~~~~~~~
@@ -379,12 +392,33 @@ SRAM inputs at FF                       50 ps hold on every pin
 east request register to the farthest   about 200 um of repeated wire,
 bank address register                   under 600 ps
 bank mux register to east output        200 um, mask and 48-bit add,
-register                                under 850 ps
+register                                under 850 ps at 1.0 GHz, under 800
+                                        ps at 1.1 GHz
 carry loop                              15:1 select of 4 bits and the mask
                                         select
 port registers                          within 30 ps of the mean clock
                                         arrival
 ======================================= ===================================
+
+The core's neighbours on the ``clk`` interfaces are binned with the core,
+so each port budget is a share of the core clock's period, and the
+constraints compute it from the period of the grade. A register-to-register
+stage has about 830 ps after setup at 1.1 GHz.
+
+===================================== ===== ======= =========
+Interface on ``clk``                  Share 1.0 GHz 1.1 GHz
+===================================== ===== ======= =========
+fill in, ``fill_ready`` out           55%   550 ps  499.95 ps
+fetch request in, ``fetch_ready`` out 38%   380 ps  345.42 ps
+marks and fill done out               42%   420 ps  381.78 ps
+redirect in                           50%   500 ps  454.5 ps
+redirect out                          45%   450 ps  409.05 ps
+``rst_n`` in                          25%   250 ps  227.25 ps
+test ports in functional mode         20%   200 ps  181.8 ps
+===================================== ===== ======= =========
+
+The AHB-Lite ports keep 1.1 ns on ``hclk``, and every port takes a fifth
+of the 10 ns period in scan shift.
 
 Clocks
 ------
@@ -392,8 +426,9 @@ Clocks
 ============ ========= ===================================================
 Clock        Period    Notes
 ============ ========= ===================================================
-``clk``      1.0 ns    SS at 0.63 V and 100 C for setup, FF for hold. 30 ps
-                       setup and 8 ps hold uncertainty.
+``clk``      1.0 ns or SS at 0.63 V and 100 C for setup, FF for hold. 30 ps
+             0.909 ns  setup and 8 ps hold uncertainty. The layout is
+                       closed at 0.909 ns and signed off at both periods.
 ``hclk``     2.5 ns    Asynchronous to ``clk``, with the same uncertainty.
 shift        10 ns     Both clocks, with ``scan_en`` and ``test_mode`` at 1.
 ============ ========= ===================================================
