@@ -215,13 +215,18 @@ views-commit: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib $(BUILD)/views/
 	cp $^ $(VIEWS_COMMITTED)/
 
 # tables of the integration notes from a sign-off run and the build it signed off, named by RUN and COMMIT,
-# for example RUN='signoff_5, layout_5' COMMIT=1234567; NO_SPARES=1 for a layout without the spare-cell stage
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+# for example RUN='signoff_5, layout_5' COMMIT=1234567; NO_SPARES=1 for a layout without the spare-cell stage.
+# GRADE=1100mhz writes the grade's own tables from the run of pdec_1100mhz on the same build; FAILED names
+# the checks that failed in that run for a listed cause, for example FAILED=bench,coverage
+GRADE ?=
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)$(if $(GRADE),_$(GRADE))
+FIGURES_OUT ?= doc/integration_figures$(if $(GRADE),_$(GRADE)).rst
 .PHONY: integration-figures
 integration-figures:
 	@if [ -z '$(RUN)' ] || [ -z '$(COMMIT)' ]; then echo 'integration-figures: give RUN and COMMIT'; exit 1; fi
 	python3 scripts/integration_figures.py --run '$(RUN)' --commit '$(COMMIT)' --signoff $(SIGNOFF_OUT) --build $(BUILD) \
-	  $(if $(NO_SPARES),--no-spares) --out doc/integration_figures.rst --pins-out doc/integration_pins.rst
+	  $(if $(NO_SPARES),--no-spares) $(if $(FAILED),--failed '$(FAILED)') --out $(FIGURES_OUT) \
+	  $(if $(GRADE),--grade-only,--pins-out doc/integration_pins.rst)
 
 # equivalence of the placed netlist and the RTL
 $(BUILD)/equivalence.sum: $(BUILD)/4_place.v $(RTL_FILES) $(TOOL_FILES) FORCE
@@ -267,12 +272,15 @@ images: $(BUILD)/4_place.def
 	  openroad -no_init -exit flow/images.tcl > $(BUILD)/images.log 2>&1 || { tail -5 $(BUILD)/images.log; exit 1; }
 	ls $(BUILD)/images
 
-# pictures of the routed layout, copied into runs/ for the README
-layout-images: $(BUILD)/final.odb
+# pictures of the routed layout, copied into runs/ for the README: the routed picture at two sizes, and a plan
+# picture without wires in which macros, keep-out, cell density and pins stand apart
+layout-images: $(BUILD)/final.odb scripts/plan_picture.py
 	mkdir -p $(BUILD)/images
 	DEF=$(BUILD)/final.def IMAGES=$(BUILD)/images QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_init -exit flow/route_images.tcl > $(BUILD)/route_images.log 2>&1 || { tail -5 $(BUILD)/route_images.log; exit 1; }
-	cp $(BUILD)/images/layout.png $(BUILD)/images/layout_small.png runs/
+	python3 scripts/plan_picture.py --def $(BUILD)/final.def $(foreach lef,$(filter-out %_tech_1x_201209.lef,$(GDS_LEFS)),--lef $(lef)) \
+	  --settings $(BUILD)/floorplan.json --out $(BUILD)/images/layout_plan_small.png
+	cp $(BUILD)/images/layout.png $(BUILD)/images/layout_small.png $(BUILD)/images/layout_plan_small.png runs/
 
 clean:
 	rm -rf $(BUILD)

@@ -3,33 +3,104 @@ Integration notes
 
 ``pdec`` is placed in the core as a hard block of 280.044 x 126.36 um, built
 flat in ASAP7 with 16 SRAM macros. It runs on the core clock ``clk`` at
-1.0 GHz and on the fabric clock ``hclk`` at 400 MHz, which are asynchronous
-to each other. The core places the block from its abstract and times it
-with its Liberty models at SS and FF, which are committed in ``views/``. The
-behaviour at the ports is given in the Interface document and the structure
-behind it in the Specification.
+1.0 GHz or 1.1 GHz and on the fabric clock ``hclk`` at 400 MHz, which are
+asynchronous to each other. One layout serves both grades of ``clk``. The
+core places the block from its abstract and times it with its Liberty
+models at SS and FF, which are committed in ``views/``. The behaviour at the
+ports is given in the Interface document and the structure behind it in the
+Specification.
+
+Clock grades
+------------
+
+The layout is closed at a ``clk`` period of 909 ps and signed off on the
+same build at two grades, 1.0 GHz (sign-off configuration ``pdec``) and
+1.1 GHz (``pdec_1100mhz``). The netlist, the pins, the views, the register
+map and every latency in core cycles (fetch 6, fill 8, redirect 3) are the
+same at both. The core's neighbours on ``clk`` are binned with the core, so
+every ``clk`` port budget is a share of the period and shrinks with it. The
+AHB-Lite side keeps its 2.5 ns ``hclk`` and its 1.1 ns budget at either
+grade, and the shift mode times both clocks at 10 ns (Scan).
+
+The table gives the maximum outside delay of each interface in ps. The
+minimum is 0 ps on every port at both grades.
+
+=========================== ============ ============= =============
+Interface                   Share of the 1.0 GHz       1.1 GHz
+                            period       (1000 ps)     (909 ps)
+=========================== ============ ============= =============
+Fill (inputs and            55%          550           499.95
+``fill_ready``)
+Fetch request (inputs and   38%          380           345.42
+``fetch_ready``)
+Marks                       42%          420           381.78
+Fill done                   42%          420           381.78
+Redirect in                 50%          500           454.5
+Redirect out                45%          450           409.05
+Core reset (``rst_n``)      25%          250           227.25
+Test ports on ``clk``       20%          200           181.8
+AHB-Lite on ``hclk``        fixed        1100          1100
+Fabric scan chain on        20% of       500           500
+``hclk``                    ``hclk``
+=========================== ============ ============= =============
+
+The test ports on ``clk`` are ``test_mode``, ``scan_en``, ``scan_in[0:6]``
+and ``scan_out[0:6]``. Sign-off's limit on the port-register skew is also
+a share of the period (Clocks), and the power added for each macro scales
+with the clock (Power).
+
+Figures
+-------
 
 The figures that depend on the layout are generated from a sign-off run and
 the build that it signed off, by ``make integration-figures RUN=... COMMIT=...``
 (``scripts/integration_figures.py``), and each generated table names its
-run. The script writes nothing and stops with a message when a report or a
-figure that it needs is missing or cannot be read, or when the build's
-routed DEF is not the one that the sign-off run read.
+run. The 1.0 GHz grade's run gives every table. With ``GRADE=1100mhz`` the
+target reads the 1.1 GHz grade's run on the same build and writes only the
+tables that depend on the grade: clocks, worst slack, port timing and its
+environment, power, IR drop, shift and the coverage of the checks. Each of
+these stands below the 1.0 GHz table of the same kind. The script writes
+nothing and stops with a message when a report or a figure that it needs is
+missing or cannot be read, when the build's routed DEF is not the one that
+the sign-off run read, when the run's failed checks are not exactly those
+named by ``FAILED``, or when one of them is a check that the tables read.
 
 .. include:: integration_figures.rst
    :start-after: .. figures run
    :end-before: .. figures end
+
+.. include:: integration_figures_1100mhz.rst
+   :start-after: .. figures run
+   :end-before: .. figures end
+
+Neither run passed as a whole. In both the record check failed, because
+the run record did not yet hold release 2.0's figures. For the 1.0 GHz
+grade it still held release 1.1's (a setup slack of 9.9 ps against the
+71.9 ps measured, and 372 excepted endpoints against 376), and for the
+1.1 GHz grade it had no rows. At 1.1 GHz the testbench, coverage, mutant
+and gate-level simulation checks failed as well, on a fault of the locked
+testbench at 0.909 ns (Known limits). No table reads these checks, and
+every other check that applied passed in both runs.
 
 Outline and pins
 ----------------
 
 The block's origin is the lower-left corner of its die. The standard-cell
 rows and the macros lie in the core area, 1.08 um inside the die on all
-sides, and the rows stop at the keep-out.
+sides, and the rows stop at the keep-out. The outline, the keep-out, every
+pin, the supply pins and the M8 and M9 grid are those of release 1.1.
 
 .. include:: integration_figures.rst
    :start-after: .. figures outline
    :end-before: .. figures end
+
+The north and south strips between the outer rows and the die edge, 1.08 um
+high, carry routing blockages on M2, M4 and M6, so the router leaves no
+signal wire there. Under each north pin M6 is open 0.1 um either side of the
+pin, so that its wire can drop from M5 or M7 into the core. The west and
+east strips stay open for the pins on those edges. The abstract closes
+every layer over the outline in any case, so the blockages do not show in
+it.
 
 Signal pins stand on the west, east and north edges; the south edge has
 no pins. They follow the pin plan of the specification (Floorplan, Pin
@@ -137,9 +208,15 @@ register tree behind their per-macro clock gates. The table gives the
 insertion delay from each clock pin to the block's registers as the mean,
 earliest and latest arrival over all of them, and the skew of the port
 registers (those on a path to or from a port) against the mean, with
-sign-off's limit.
+sign-off's limit. The trees are those of the one layout, so the insertion
+delays are the same at both grades, and the skew limit is 5% of the
+period.
 
 .. include:: integration_figures.rst
+   :start-after: .. figures clocks
+   :end-before: .. figures end
+
+.. include:: integration_figures_1100mhz.rst
    :start-after: .. figures clocks
    :end-before: .. figures end
 
@@ -165,7 +242,8 @@ is the share of the period that the core takes outside the block, counted
 from the mean clock arrival at the block's registers. For an input it is
 the latest time after that arrival at which the core may change the pin.
 For an output it is the time that the core's path from the pin to its
-register may take. The minimum outside delay is 0 ps on all ports. On an
+register may take. The budgets of both grades are given in Clock grades.
+The minimum outside delay is 0 ps on all ports. On an
 input, the block meets hold when the core changes the pin no earlier than
 the mean arrival. On an output, the block changes the pin no earlier than
 the mean arrival, and the core's path from the pin must cover the hold
@@ -182,7 +260,15 @@ port takes a fifth of the shift period (see Scan).
    :start-after: .. figures summary
    :end-before: .. figures end
 
+.. include:: integration_figures_1100mhz.rst
+   :start-after: .. figures summary
+   :end-before: .. figures end
+
 .. include:: integration_figures.rst
+   :start-after: .. figures ports
+   :end-before: .. figures end
+
+.. include:: integration_figures_1100mhz.rst
    :start-after: .. figures ports
    :end-before: .. figures end
 
@@ -194,6 +280,10 @@ not show. The last column shows where the worst path runs straight from an
 input to an output.
 
 .. include:: integration_figures.rst
+   :start-after: .. figures environment
+   :end-before: .. figures end
+
+.. include:: integration_figures_1100mhz.rst
    :start-after: .. figures environment
    :end-before: .. figures end
 
@@ -250,10 +340,14 @@ or the drop must be analysed again.
 Power is sign-off's figure at TT on the bench's ``workload`` run, with
 switching activity from a simulation without cell delays, so glitch power
 is left out. The macro view gives only part of a macro's power, so sign-off
-adds 1.5 mW for each macro, its power at the full read rate, to the power
-and to the drop analysis.
+adds each macro's power at the full read rate to the power and to the drop
+analysis: 1.5 mW at 1.0 GHz and 1.65 mW at 1.1 GHz.
 
 .. include:: integration_figures.rst
+   :start-after: .. figures power
+   :end-before: .. figures end
+
+.. include:: integration_figures_1100mhz.rst
    :start-after: .. figures power
    :end-before: .. figures end
 
@@ -261,6 +355,10 @@ The IR drop is static, with each instance drawing its workload power and
 each macro the added power on top. Each rail is held to its own limit.
 
 .. include:: integration_figures.rst
+   :start-after: .. figures drop
+   :end-before: .. figures end
+
+.. include:: integration_figures_1100mhz.rst
    :start-after: .. figures drop
    :end-before: .. figures end
 
@@ -283,10 +381,15 @@ and the order of each chain is in the netlist, ``build/pdec/views/pdec.v``.
 
 The shift mode times both clocks at a 10 ns period, so the chains shift at
 up to 100 MHz, with ``test_mode`` and ``scan_en`` at 1, each port at a fifth
-of the period, and the uncertainty of functional mode. The shift itself is
-simulated on the stitched netlist by ``make check-scan``.
+of the period, and the uncertainty of functional mode. The shift mode is
+the same at both grades. The shift itself is simulated on the stitched
+netlist by ``make check-scan``.
 
 .. include:: integration_figures.rst
+   :start-after: .. figures shift
+   :end-before: .. figures end
+
+.. include:: integration_figures_1100mhz.rst
    :start-after: .. figures shift
    :end-before: .. figures end
 
@@ -321,7 +424,8 @@ resets with no register write. The register map, the access rules and the
 requests that a write makes into the core are given in the Interface
 document, Control registers.
 
-From release 1.2, ``CTRL[3]`` is ``marks_off`` (reset 0 by ``hresetn``).
+``CTRL[3]`` is ``marks_off`` (reset 0 by ``hresetn``). It was added to
+release 1.2 by an ECO and is part of the RTL from release 2.0.
 While the core sees it at 1, every fetch returns no valid chunk, and
 fills, line valid bits, ``fill_done``, debug reads, invalidate-all,
 parity checking and every latency are as with it at 0, so the core can run
@@ -345,36 +449,14 @@ of the build, so they are never edited by hand. The netlist,
 parasitics, constraints and GDS are built in the same folder and are not
 committed.
 
-Release 1.2's views are built from the ECO's layout into
-``build/pdec_eco1/views/`` by ``make eco-views`` and committed under
-``views/eco1/`` by ``make eco-views-commit``; ``views/`` keeps release
-1.1's. Against release 1.1, the abstract is the same file byte for byte:
-the pins, the VDD and VSS pins and the obstructions did not move. Both
-models have the same pins and arcs. The arcs whose values moved by more
-than 5 ps are the fabric inputs whose paths the ECO lengthened, and one
-output (``scripts/liberty_changes.py`` on the committed views, largest
-change of any table value):
-
-================================= ============== ==============
-Arc                               SS             FF
-================================= ============== ==============
-``hwdata[3]`` setup to ``hclk``   49.3 ps        25.3 ps
-``haddr[4]`` to ``haddr[11]``     17.5 ps        8.4 ps
-setup
-``hresetn`` setup                 10.3 ps        under 5 ps
-``hwdata[3]`` hold                10.0 ps        under 5 ps
-``haddr[0]``, ``haddr[1]``,       6.5 to 8.5 ps  under 5 ps
-``haddr[3]`` setup
-``haddr[5]`` to ``haddr[11]``     8.0 ps         7.4 ps
-hold
-``hrdata[2]`` clock to output     10.9 ps        under 5 ps
-================================= ============== ==============
-
-The setup arcs grew and the hold arcs fell. ``hwdata[3]`` now also loads
-``CTRL.marks_off``, and the address bits reach the new read-back gate of
-``hrdata[3]``. The largest setup figure, ``hwdata[3]`` at SS, is 93 to 172
-ps over its table against the 1.1 ns that the fabric's budget leaves the
-block.
+Release 2.0 has one set of views for both grades, built from layout_9
+(commit 5ba62e9). The models hold the block's own arcs, which do not depend
+on the period that the core runs at, and sign-off's ``rebuilt`` check
+compared the committed files with the build in the runs of both grades.
+The abstract is release 1.1's byte for byte, pins included, and ``make
+check-pins`` holds its pins to release 1.1's (0 of 819 differ on this
+build). Each model's minimum period of ``clk`` is below both grades' period
+(889.2 ps at SS and 510.7 ps at FF).
 
 =============== ======================================================= =========
 File            Content                                                 Committed
@@ -390,6 +472,66 @@ File            Content                                                 Committe
                 are empty, because the kit's fakeram has an abstract
                 only.
 =============== ======================================================= =========
+
+Timing models against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models of release 2.0 come from a new placement and route of the same
+function, so most arcs moved against release 1.2's models (commit d8ec673).
+``scripts/liberty_changes.py`` compares two models arc by arc, for each
+pin, related pin and timing type, and prints the largest difference of any
+table value, taken position by position, with a bound of 5 ps. It prints
+the size of the change only. The signs below were read from the two models
+at the position of that difference, and a positive figure means a larger
+value in release 2.0.
+
+============================================== ============ ============
+Figure                                         SS           FF
+============================================== ============ ============
+Arcs in each model                             1,231        1,231
+Arcs in one model only                         none         none
+Arcs with a table of another size, not         233          150
+compared
+Arcs that moved by more than 5 ps              884          773
+Of those, larger in release 2.0                385          376
+Of those, smaller in release 2.0               499          397
+============================================== ============ ============
+
+The largest changes at SS, with the same arcs at FF, in ps:
+
+================================= ============== ==============
+Arc                               SS             FF
+================================= ============== ==============
+``hrdata[22]`` clock to output    +128.1         another size
+``fill_line[8]`` setup            +126.3         +43.0
+``hresetn`` setup                 -123.5         -59.9
+``fill_line[6]`` setup            +122.4         +48.8
+``fill_line[8]`` hold             -114.5         -35.5
+``fill_line[6]`` hold             -109.5         -39.5
+``haddr[4]`` setup                +105.8         +45.7
+``haddr[3]`` setup                +104.2         +42.4
+``scan_en`` setup to ``hclk``     +103.4         +52.0
+``clk`` minimum period            -91.2          -39.1
+``hclk`` minimum period           +84.4          +37.4
+================================= ============== ==============
+
+The arcs moved both ways, as a new placement would move them. The setup
+arcs of ``fill_line[0]``, ``fill_line[6]`` and ``fill_line[8]`` grew and
+their hold arcs fell. The setup arc of every ``haddr`` bit grew, by 51 to
+106 ps at SS, and that of ``hresetn`` fell. The minimum period of ``clk``
+fell from 980.4 to 889.2 ps at SS, with the layout closed at 909 ps in
+place of 1 ns. The core must time its side of the ports again with the new
+models at either grade.
+
+The figures are those of the script and carry its limits. The index points
+of the tables moved with the layout (the last transition point, and the
+load points, of which the first is the pin's own capacitance), while the
+script compares values by position, so a figure can hold part of an index
+move. The largest, ``hrdata[22]`` at SS, compares the new table at 23.04 fF
+with the old one at 11.52 fF. Where an arc has a group of early times and a
+group of late times, only the late group is compared. The arcs whose tables
+changed size are not compared at all, so a larger change can lie among
+them.
 
 Spare cells
 -----------
@@ -449,14 +591,36 @@ markers of the rules that the kit's stock blocks break too are not judged.
    :start-after: .. figures limits
    :end-before: .. figures end
 
+.. include:: integration_figures_1100mhz.rst
+   :start-after: .. figures limits
+   :end-before: .. figures end
+
 The kit's extraction rules hold a single model, so both Liberty models are
-timed with the nominal parasitics of the final layout. Estimated on
-layout_4 with the parasitics scaled by 0.9 and 1.1, the SS model can be
-optimistic for setup by up to 40 ps on the outputs and 34 ps on the inputs,
-and the FF model for hold by up to 21 ps on the outputs (Hand-off views,
-Timing models). The core's margins must cover these figures until the kit
-provides corner rules. Path exceptions given with ``-through`` or ``-to``
-are not carried into the models, so a model can be tighter than
-sign-off's timing of the block.
+timed with the nominal parasitics of the final layout, and so is sign-off's
+timing of the block. Estimated on layout_4 with the parasitics scaled by
+0.9 and 1.1, the SS model can be optimistic for setup by up to 40 ps on the
+outputs and 34 ps on the inputs, and the FF model for hold by up to 21 ps
+on the outputs (Hand-off views, Timing models). The core's margins must
+cover these figures until the kit provides corner rules. Path exceptions
+given with ``-through`` or ``-to`` are not carried into the models, so a
+model can be tighter than sign-off's timing of the block.
+
+The margin left for that error depends on the grade. At 1.0 GHz the
+block's worst setup slack, +71.9 ps at SS, is above the estimate. At
+1.1 GHz it is +17.3 ps, and the fill inputs have +31.0 ps, less than the
+34 ps estimated for the inputs, so the 1.1 GHz grade has no setup margin
+shown against a slow RC corner.
+
+The locked testbench cannot run the 1.1 GHz grade at its exact period.
+Each half cycle of its clock is built from delays that its 1 ps precision
+rounds, so at 0.909 ns the clock runs at 0.910 ns while its model times
+core edges at 0.909 ns. Late in a run a change of ``CTRL`` is then expected
+at the wrong edges, and the runs ``test=ahb`` and ``test=random +seed=1``
+fail (at edges 3,732, 3,733 and 3,778). The testbench, coverage, mutant and
+gate-level simulation checks of the 1.1 GHz run fail with them and are
+listed as known misses of that configuration. The RTL and the netlists are
+the same at both grades, and the 1.0 GHz run passed all four checks. The
+testbench is locked for this release, so the fault is listed and not worked
+round (Testbench, Known limits).
 
 .. include:: integration_pins.rst

@@ -34,6 +34,10 @@ INTERFACES = [
     ("Scan, fabric chain", r"scan_(in|out)\[7\]"),
 ]
 SUPPLIES = ("VDD", "VSS")
+# routing blockages between the outer rows and the die edge
+STRIP_LAYERS = ("M2", "M4", "M6")
+# a run whose verdict is FAIL serves only if every check below passed
+TABLE_CHECKS = ("slack", "clocks", "sdc", "power", "ir", "drc")
 KINDS = {"cell_delay": "cells", "net_delay": "nets"}
 
 # a point relative to a pin's origin, for each DEF orientation
@@ -195,15 +199,22 @@ def read_blockage(layout, entry, path):
 
 # sign-off run: report.json and the timing facts of each corner
 
-def read_report(folder):
+def read_report(folder, failed):
     path = folder / "report.json"
     try:
         report = json.loads(read_text(path))
     except json.JSONDecodeError as error:
         raise Missing(f"{path}: {error}") from None
-    need(report.get("verdict") == "PASS", f"{path}: the run's verdict is {report.get('verdict')}, not PASS")
     need(isinstance(report.get("figures"), dict) and isinstance(report.get("checks"), dict),
          f"{path}: no figures or checks")
+    found = {name for name, check in report["checks"].items() if check.get("status") in ("fail", "error")}
+    need(found == failed, f"{path}: the failed checks are {', '.join(sorted(found)) or 'none'}, "
+                          f"and {', '.join(sorted(failed)) or 'none'} were named")
+    need(report.get("verdict") == ("FAIL" if failed else "PASS"),
+         f"{path}: the run's verdict is {report.get('verdict')} with {len(failed)} failed checks named")
+    for name in TABLE_CHECKS:
+        need(report["checks"].get(name, {}).get("status") == "pass",
+             f"{path}: the tables read the check {name}, which did not pass")
     return report
 
 
@@ -344,13 +355,68 @@ def outline_table(layout, settings, label):
     need(any("placement" in kinds for kinds in boxes.values()), "DEF: no placement blockage for the keep-out")
     keepout = settings.get("keepout")
     need(isinstance(keepout, list) and len(keepout) == 4, "floorplan.json: no keep-out")
+    strips = {"south": (die[1], round(core[1] * unit)), "north": (round(core[3] * unit), die[3])}
+    spans = defaultdict(list)
     for box, kinds in sorted(boxes.items()):
+        edge = [name for name, (low, high) in strips.items() if (box[1], box[3]) == (low, high)]
+        if edge and set(kinds) <= set(STRIP_LAYERS):
+            for kind in kinds:
+                spans[(edge[0], kind)].append((box[0], box[2]))
+            continue
         need(all(abs(box[index] / unit - keepout[index]) < 0.002 for index in range(4)),
-             f"DEF blockage {box} is not the keep-out of floorplan.json {keepout}")
+             f"DEF blockage {box} on {', '.join(kinds)} is neither the keep-out of floorplan.json {keepout} "
+             "nor a routing blockage of the north or south strip")
         rows.append([f"Keep-out ({', '.join(sorted(kinds))} blockage)",
                      f"{um(box[0] / unit)}, {um(box[1] / unit)} to {um(box[2] / unit)}, {um(box[3] / unit)}",
                      f"{um((box[2] - box[0]) / unit)} x {um((box[3] - box[1]) / unit)}"])
+    rows += strip_rows(layout, strips, spans)
     return table(f"Outline in um, routed DEF of {label}", ["Item", "Box (x0, y0 to x1, y1)", "Size"], rows)
+
+
+def strip_rows(layout, strips, spans):
+    """the routing blockages between the outer rows and the die edge, with the gaps left for pins"""
+    unit = layout["units"]
+    die = layout["die"]
+    gaps = {}
+    for key, pieces in spans.items():
+        open_from = die[0]
+        gaps[key] = []
+        for x0, x1 in sorted(pieces):
+            if x0 > open_from:
+                gaps[key].append((open_from, x0))
+            open_from = max(open_from, x1)
+        if open_from < die[2]:
+            gaps[key].append((open_from, die[2]))
+
+    # the north pins on M5 and M7 reach the rows through M6, so a signal pin in a strip needs a gap there
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, x0, y0, x1, y1 in pin["shapes"]:
+            for (edge, blocked), open_spans in gaps.items():
+                low, high = strips[edge]
+                if y1 <= low or y0 >= high or blocked not in (layer, "M6"):
+                    continue
+                need(any(start <= x0 and x1 <= end for start, end in open_spans),
+                     f"DEF: pin {name} on {layer} stands under the {edge} strip's blockage on {blocked}")
+
+    rows = []
+    for edge in ("south", "north"):
+        by_gaps = defaultdict(list)
+        for (strip, layer), open_spans in gaps.items():
+            if strip == edge:
+                by_gaps[tuple(open_spans)].append(layer)
+        low, high = strips[edge]
+        for open_spans, layers in sorted(by_gaps.items(), key=lambda entry: sorted(entry[1])):
+            names = sorted(layers)
+            listed = f"{', '.join(names[:-1])} and {names[-1]}" if len(names) > 1 else names[0]
+            item = f"Routing blockage on {listed}, {edge} strip"
+            if open_spans:
+                item += ", open at x = " + ", ".join(f"{um(start / unit)} to {um(end / unit)}"
+                                                      for start, end in open_spans)
+            rows.append([item, f"{um(die[0] / unit)}, {um(low / unit)} to {um(die[2] / unit)}, {um(high / unit)}",
+                         f"{um((die[2] - die[0]) / unit)} x {um((high - low) / unit)}"])
+    return rows
 
 
 def pin_positions(layout):
@@ -737,9 +803,13 @@ def limit_table(report, label):
 
 def run_table(report, def_path, digest, label):
     statuses = Counter(check.get("status") for check in report["checks"].values())
+    failed = sorted(name for name, check in report["checks"].items() if check.get("status") in ("fail", "error"))
+    verdict = f"{report['verdict']} ({statuses['pass']} checks passed, {statuses['n/a']} not applicable"
+    verdict += f", failed: {', '.join(failed)})" if failed else ")"
     rows = [
         ["Run", label],
-        ["Verdict", f"{report['verdict']} ({statuses['pass']} checks passed, {statuses['n/a']} not applicable)"],
+        ["Configuration", f"``{report.get('name')}``, clock ``clk`` at {setting_ps(figure(report, 'period_clk_ns'))} ps"],
+        ["Verdict", verdict],
         ["Routed DEF", f"``{def_path.name}``, SHA-256 ``{digest[:16]}``, the DEF that the sign-off run read"],
     ]
     return table(f"Source of the figures, {label}", ["Item", "Value"], rows)
@@ -754,17 +824,22 @@ def main():
     parser.add_argument("--mode", default="func", help="functional mode of the sign-off configuration")
     parser.add_argument("--no-spares", action="store_true",
                         help="the run's layout predates the spare-cell stage and has no spares.txt")
+    parser.add_argument("--grade-only", action="store_true",
+                        help="write only the tables that depend on the clock grade, and no list of pins")
+    parser.add_argument("--failed", default="",
+                        help="checks that failed in the run for a listed cause, comma-separated; the tables read none")
     parser.add_argument("--out", default="doc/integration_figures.rst")
     parser.add_argument("--pins-out", default="doc/integration_pins.rst", help="the list of every signal pin")
     args = parser.parse_args()
     if not args.run.strip() or not args.commit.strip():
         parser.error("--run and --commit must not be empty")
+    failed = {name.strip() for name in args.failed.split(",") if name.strip()}
 
     label = f"{args.run.strip()}, commit {args.commit.strip()}"
     signoff = Path(args.signoff)
     build = Path(args.build)
     try:
-        report = read_report(signoff)
+        report = read_report(signoff, failed)
         def_path = build / "final.def"
         need(def_path.is_file(), f"{def_path}: no such file")
         digest = sha256(def_path)
@@ -777,24 +852,29 @@ def main():
         except json.JSONDecodeError as error:
             raise Missing(f"{build / 'floorplan.json'}: {error}") from None
         timing = {corner: read_timing(signoff / "timing" / args.mode, corner) for corner in CORNERS}
-        spares, masters = spare_tables(build, layout, label, args.no_spares)
 
+        # the same build serves every grade, so its layout tables go in the full file only
         lines = [f".. generated by scripts/integration_figures.py from {label}; do not edit", ""]
         lines += section("run", run_table(report, def_path, digest, label))
-        lines += section("outline", outline_table(layout, settings, label))
-        lines += section("pins", pin_table(layout, label))
+        if not args.grade_only:
+            spares, masters = spare_tables(build, layout, label, args.no_spares)
+            lines += section("outline", outline_table(layout, settings, label))
+            lines += section("pins", pin_table(layout, label))
         lines += section("clocks", clock_table(report, timing, args.mode, label))
         lines += section("summary", summary_table(report, label))
         lines += section("ports", port_table(layout, timing, args.mode, label))
         lines += section("environment", environment_table(layout, timing, args.mode, label))
-        lines += section("supplies", supply_table(layout, label))
-        lines += section("feeds", feed_table(build, report, label))
+        if not args.grade_only:
+            lines += section("supplies", supply_table(layout, label))
+            lines += section("feeds", feed_table(build, report, label))
         lines += section("power", power_table(signoff, report, label))
         lines += section("drop", drop_table(signoff, report, label))
-        lines += section("chains", chain_table(build, layout, label))
+        if not args.grade_only:
+            lines += section("chains", chain_table(build, layout, label))
         lines += section("shift", shift_table(report, label))
-        lines += section("spares", spares)
-        lines += section("masters", masters)
+        if not args.grade_only:
+            lines += section("spares", spares)
+            lines += section("masters", masters)
         lines += section("limits", limit_table(report, label))
         pin_lines = [f".. generated by scripts/integration_figures.py from {label}; do not edit", "",
                      "Signal pins", "-----------", ""] + pin_list(layout, label)
@@ -802,7 +882,10 @@ def main():
         print(f"integration_figures: {error}", file=sys.stderr)
         return 1
 
-    for out, text in ((Path(args.out), lines), (Path(args.pins_out), pin_lines)):
+    outputs = [(Path(args.out), lines)]
+    if not args.grade_only:
+        outputs.append((Path(args.pins_out), pin_lines))
+    for out, text in outputs:
         partial = out.with_name(out.name + ".new")
         partial.write_text("\n".join(text).rstrip("\n") + "\n")
         os.replace(partial, out)
