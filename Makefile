@@ -16,7 +16,7 @@ export CLK_PERIOD ?= 909
 
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan pdn place flow-ci equivalence check-floorplan check-floorplan-bad images clean FORCE
-.PHONY: cts route eco leakage final gds views layout layout-images
+.PHONY: cts route eco leakage final gds views grades layout layout-images
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -31,7 +31,7 @@ leakage: $(BUILD)/8_leakage.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/pdec_ss.lib $(BUILD)/views/pdec_ff.lib $(BUILD)/views/pdec.lef $(BUILD)/views/pdec.gds
-layout: gds views
+layout: gds views grades
 
 # a stage is redone when the checksum of its inputs changes, whatever their dates
 define inputs_sum
@@ -119,6 +119,19 @@ $(BUILD)/final.sum: $(BUILD)/8_leakage.odb $(SETUP) flow/finish.tcl $(SDC_FILES)
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	INPUT_DB=$(BUILD)/8_leakage.odb /usr/bin/time -f 'final: %e s' $(call layout,flow/finish.tcl,$(BUILD)/final.log) > /dev/null
 	@cat $(BUILD)/reports/final_figures.txt
+
+# parasitics of the final layout as sign-off extracts them. The router's extractor reads other values than
+# sign-off's from the same rules (the flow's setup), so the open extractor writes this view.
+$(BUILD)/final_rcx.spef: $(BUILD)/final.odb flow/final_rcx.tcl
+	/usr/bin/time -f 'final extraction: %e s' openroad -threads $(THREADS) -no_init -exit flow/final_rcx.tcl \
+	  > $(BUILD)/final_rcx.log 2>&1 || { tail -3 $(BUILD)/final_rcx.log; exit 1; }
+
+# setup and hold of each grade on that extraction, which the flow holds against sign-off's
+grades: $(BUILD)/reports/final_grades.txt
+$(BUILD)/reports/final_grades.txt: $(BUILD)/final_rcx.spef flow/final_timing.tcl $(SETUP) $(SDC_FILES)
+	INPUT_DB=$(BUILD)/final.odb /usr/bin/time -f 'final timing: %e s' $(call layout,flow/final_timing.tcl,$(BUILD)/final_timing.log) > /dev/null \
+	  || { tail -3 $(BUILD)/final_timing.log; exit 1; }
+	@cat $@
 
 # make keeps the old dates of these files within a run, so the steps after them depend on final.odb
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final.spef: $(BUILD)/final.odb
