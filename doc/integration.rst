@@ -478,60 +478,75 @@ Timing models against release 1.2
 
 The models of release 2.0 come from a new placement and route of the same
 function, so most arcs moved against release 1.2's models (commit d8ec673).
-``scripts/liberty_changes.py`` compares two models arc by arc, for each
-pin, related pin and timing type, and prints the largest difference of any
-table value, taken position by position, with a bound of 5 ps. It prints
-the size of the change only. The signs below were read from the two models
-at the position of that difference, and a positive figure means a larger
-value in release 2.0.
+``scripts/liberty_changes.py`` compares two models arc by arc. An arc is one
+timing group, named by its pin, related pin and timing type and by the
+attributes that tell groups of one type apart. Each clock-to-output arc of
+these models has two groups, and the one with an ``sdf_cond`` holds the
+early times, so the early and the late group are compared as separate arcs.
+
+For each arc the script evaluates the ``cell_rise``, ``cell_fall``,
+``rise_constraint`` and ``fall_constraint`` tables of both models at the
+same points. On each axis of a table (input transition and output load for
+a delay, related and constrained pin transition for a constraint) the
+points are the index points of either model that lie inside the ranges of
+both tables. Between index points the values are interpolated linearly,
+and bilinearly on a 2-D table. The figure of an arc is the change of
+largest size over its tables and points, release 2.0 minus release 1.2, so
+a positive figure means a larger value in release 2.0. Tables of another
+size are compared in the same way. Transition tables are not compared. The
+bound was 5 ps.
 
 ============================================== ============ ============
 Figure                                         SS           FF
 ============================================== ============ ============
-Arcs in each model                             1,231        1,231
+Arcs in each model                             1,596        1,596
 Arcs in one model only                         none         none
-Arcs with a table of another size, not         233          150
-compared
-Arcs that moved by more than 5 ps              884          773
-Of those, larger in release 2.0                385          376
-Of those, smaller in release 2.0               499          397
+Arcs compared                                  1,596        1,596
+Arcs that moved by more than 5 ps              1,358        1,052
+Of those, larger in release 2.0                541          504
+Of those, smaller in release 2.0               817          548
 ============================================== ============ ============
 
-The largest changes at SS, with the same arcs at FF, in ps:
+Each model holds 730 clock-to-output arcs, 429 setup and 429 hold arcs,
+and 8 arcs of the clock pins. The table gives the largest move of each sign
+for each kind, in ps, with the pin of the arc. The SS and FF figures of a
+row can belong to different arcs. Each clock-to-output figure is that of
+the late group, and the early group of the same arc moved within 6 ps of
+it.
 
-================================= ============== ==============
-Arc                               SS             FF
-================================= ============== ==============
-``hrdata[22]`` clock to output    +128.1         another size
-``fill_line[8]`` setup            +126.3         +43.0
-``hresetn`` setup                 -123.5         -59.9
-``fill_line[6]`` setup            +122.4         +48.8
-``fill_line[8]`` hold             -114.5         -35.5
-``fill_line[6]`` hold             -109.5         -39.5
-``haddr[4]`` setup                +105.8         +45.7
-``haddr[3]`` setup                +104.2         +42.4
-``scan_en`` setup to ``hclk``     +103.4         +52.0
-``clk`` minimum period            -91.2          -39.1
-``hclk`` minimum period           +84.4          +37.4
-================================= ============== ==============
+=========================== ========================= =========================
+Largest move                SS                        FF
+=========================== ========================= =========================
+Clock to output, increase   +185.1 ``scan_out[7]``    +78.8 ``scan_out[7]``
+Clock to output, decrease   -86.4 ``hrdata[30]``      -34.2 ``hrdata[30]``
+Setup, increase             +131.0 ``hsize[2]``       +54.1 ``hsize[2]``
+Setup, decrease             -123.5 ``hresetn``        -62.0 ``hwdata[1]``
+Hold, increase              +110.2 ``hwdata[1]``      +56.9 ``hwdata[1]``
+Hold, decrease              -113.0 ``hsize[2]``       -44.5 ``hsize[2]``
+Minimum period of ``clk``   -91.2                     -39.1
+Minimum period of ``hclk``  +84.4                     +37.4
+=========================== ========================= =========================
 
-The arcs moved both ways, as a new placement would move them. The setup
-arcs of ``fill_line[0]``, ``fill_line[6]`` and ``fill_line[8]`` grew and
-their hold arcs fell. The setup arc of every ``haddr`` bit grew, by 51 to
-106 ps at SS, and that of ``hresetn`` fell. The minimum period of ``clk``
-fell from 980.4 to 889.2 ps at SS, with the layout closed at 909 ps in
-place of 1 ns. The core must time its side of the ports again with the new
-models at either grade.
+The arcs moved both ways, as a new placement would move them. The largest
+clock-to-output moves are on the ``hclk`` outputs. At SS ``scan_out[7]``,
+the end of the fabric's scan chain, rose by 185.1 ps at the largest load
+(92.16 fF), and the ``hrdata`` bits moved by -86.4 to +121.9 ps. The setup
+arcs of ``fill_line[0]``, ``fill_line[6]`` and ``fill_line[8]`` grew, by 85
+to 112 ps at SS, and their hold arcs fell. The setup arc of every ``haddr``
+bit grew, by 51 to 106 ps at SS, and that of ``hresetn`` fell by 123.5 ps.
+The hold arc of ``hwdata[1]`` rose from -97.9 to +12.3 ps at SS and from
+-35.2 to +21.6 ps at FF. The minimum period of ``clk`` fell from 980.4 to
+889.2 ps at SS, with the layout closed at 909 ps in place of 1 ns, and that
+of ``hclk`` rose from 971.0 to 1,055.4 ps. The clock tree paths of ``hclk``
+grew by up to 15.5 ps at SS, and those of ``clk`` moved by less than 5 ps.
+The core must time its side of the ports again with the new models at
+either grade.
 
-The figures are those of the script and carry its limits. The index points
-of the tables moved with the layout (the last transition point, and the
-load points, of which the first is the pin's own capacitance), while the
-script compares values by position, so a figure can hold part of an index
-move. The largest, ``hrdata[22]`` at SS, compares the new table at 23.04 fF
-with the old one at 11.52 fF. Where an arc has a group of early times and a
-group of late times, only the late group is compared. The arcs whose tables
-changed size are not compared at all, so a larger change can lie among
-them.
+A point outside the range of either table is not evaluated, so the figures
+leave out the ends of an axis that only one model covers. These are the
+loads below the larger of the two first load points (each output's own pin
+capacitance) and the transitions above the smaller of the two last points.
+Changes of the output transition are not in the figures either.
 
 Spare cells
 -----------
