@@ -50,3 +50,12 @@ layout_8,signoff,2ea78b8 (47868 synthesized; pin plan; fill-done registers at th
 eco1,eco,486d123 (release 1.1 database; CTRL.marks_off on 13 spare cells; patched netlist 47979 synthesized),62853,8742.1,20.0,0.0,22.1,,0,,,449,0.9,,"metal only; 38 nets rerouted by the script, 13 new"
 eco1,signoff,486d123 (release 1.1 database; CTRL.marks_off on 13 spare cells; patched netlist 47979 synthesized),62853,8742.1,,,,,0,9.9,21.5,449,0.9,2.09,"SIGNOFF PASS pdec_eco1 in make signoff (signoff_12, 31 checks) and with --release (signoff_12r)"
 eco1,signoff,e96167a (the same database and netlist; the bench's random runs set marks_off),62853,8742.1,,,,,0,9.9,21.5,449,0.9,2.09,"SIGNOFF PASS pdec_eco1 in make signoff on a clean clone (signoff_13, 31 checks) and with --release (signoff_13r); the ECO GDS's SHA-256 equal to signoff_12's"
+layout_9,place,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,-42.2,-118.2,-8.8,,,,,,,,"placement repair ran: +34.0 ps after it (parity tree before it, 4.6% of 909 ps)"
+layout_9,cts,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,31.1,0.0,20.0,,,,,,,,
+layout_9,global_route,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,-9.5,-10.0,18.6,40 over derated (0 over tracks),,,,,,,
+layout_9,eco,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,24.1,0.0,22.0,,0,,,,,,closed over the margins
+layout_9,leakage,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,20.0,0.0,20.8,,,,,,,,"2,246 cells SLVT to LVT, 4,662 LVT to RVT"
+layout_9,final,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,20.0,0.0,20.8,40 over derated (0 over tracks),0,17.3,19.6,462,2.4,,"909 ps; on sign-off's extraction (make grades) +16.6 ps at 909 ps and +73.5 ps at 1000 ps"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_14, pdec at 1.0 GHz: 29 checks passed, record failed on release 1.1's rows"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_15, pdec_1100mhz: 25 checks passed; bench, coverage, mutants, gatesim failed on the locked bench's clock fault (listed), record had no rows"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_16, pdec --record: SIGNOFF PASS, 29 checks; runs/signoff.csv renewed"
