@@ -59,3 +59,4 @@ layout_9,final,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; nort
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_14, pdec at 1.0 GHz: 29 checks passed, record failed on release 1.1's rows"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_15, pdec_1100mhz: 25 checks passed; bench, coverage, mutants, gatesim failed on the locked bench's clock fault (listed), record had no rows"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_16, pdec --record: SIGNOFF PASS, 29 checks; runs/signoff.csv renewed"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_17, pdec_1100mhz --record: SIGNOFF OPEN, 25 checks passed, open only the listed bench, coverage, mutants and gatesim rows; runs/signoff.csv gets its rows"
