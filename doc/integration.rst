@@ -63,7 +63,8 @@ these stands below the 1.0 GHz table of the same kind. The script writes
 nothing and stops with a message when a report or a figure that it needs is
 missing or cannot be read, when the build's routed DEF is not the one that
 the sign-off run read, when the run's failed checks are not exactly those
-named by ``FAILED``, or when one of them is a check that the tables read.
+named by ``FAILED`` (a check that is open on a row of the list of open
+items counts as failed), or when one of them is a check that the tables read.
 
 .. include:: integration_figures.rst
    :start-after: .. figures run
@@ -73,14 +74,12 @@ named by ``FAILED``, or when one of them is a check that the tables read.
    :start-after: .. figures run
    :end-before: .. figures end
 
-Neither run passed as a whole. In both the record check failed, because
-the run record did not yet hold release 2.0's figures. For the 1.0 GHz
-grade it still held release 1.1's (a setup slack of 9.9 ps against the
-71.9 ps measured, and 372 excepted endpoints against 376), and for the
-1.1 GHz grade it had no rows. At 1.1 GHz the testbench, coverage, mutant
-and gate-level simulation checks failed as well, on a fault of the locked
-testbench at 0.909 ns (Known limits). No table reads these checks, and
-every other check that applied passed in both runs.
+Both runs come from ``make signoff`` on a clean checkout. The 1.0 GHz grade
+gave SIGNOFF PASS. The 1.1 GHz grade gave SIGNOFF OPEN: its testbench,
+coverage, mutant and gate-level simulation checks fail on a fault of the
+locked testbench at 0.909 ns, which stands in the list of open items
+(Known limits). No table reads these checks, and every other check that
+applied passed.
 
 Outline and pins
 ----------------

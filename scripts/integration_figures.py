@@ -207,10 +207,11 @@ def read_report(folder, failed):
         raise Missing(f"{path}: {error}") from None
     need(isinstance(report.get("figures"), dict) and isinstance(report.get("checks"), dict),
          f"{path}: no figures or checks")
-    found = {name for name, check in report["checks"].items() if check.get("status") in ("fail", "error")}
+    # a check that fails on a row of the pending list is open, and counts as failed for a listed cause
+    found = {name for name, check in report["checks"].items() if check.get("status") in ("fail", "error", "open")}
     need(found == failed, f"{path}: the failed checks are {', '.join(sorted(found)) or 'none'}, "
                           f"and {', '.join(sorted(failed)) or 'none'} were named")
-    need(report.get("verdict") == ("FAIL" if failed else "PASS"),
+    need(report.get("verdict") in (("FAIL", "OPEN") if failed else ("PASS",)),
          f"{path}: the run's verdict is {report.get('verdict')} with {len(failed)} failed checks named")
     for name in TABLE_CHECKS:
         need(report["checks"].get(name, {}).get("status") == "pass",
@@ -804,8 +805,11 @@ def limit_table(report, label):
 def run_table(report, def_path, digest, label):
     statuses = Counter(check.get("status") for check in report["checks"].values())
     failed = sorted(name for name, check in report["checks"].items() if check.get("status") in ("fail", "error"))
+    listed = sorted(name for name, check in report["checks"].items() if check.get("status") == "open")
     verdict = f"{report['verdict']} ({statuses['pass']} checks passed, {statuses['n/a']} not applicable"
-    verdict += f", failed: {', '.join(failed)})" if failed else ")"
+    verdict += f", failed: {', '.join(failed)}" if failed else ""
+    verdict += f", open on listed rows: {', '.join(listed)}" if listed else ""
+    verdict += ")"
     rows = [
         ["Run", label],
         ["Configuration", f"``{report.get('name')}``, clock ``clk`` at {setting_ps(figure(report, 'period_clk_ns'))} ps"],
