@@ -146,3 +146,42 @@ Static IR drop                   2.13% (1.5 mW a   2.33% (1.65 mW a
 Workload power, leakage          44.4 mW, 2.10 mW  48.7 mW, 2.10 mW
 Wire length                      651,143 um        651,143 um
 ================================ ================= =================
+
+Record and release runs
+-----------------------
+
+``signoff_16`` and ``signoff_17`` are ``signoff run --record`` on this
+build for ``pdec`` (SIGNOFF PASS, 29 checks) and ``pdec_1100mhz``
+(SIGNOFF OPEN, 25 checks passed, open only on the rows of the locked
+bench's fault), and wrote ``runs/signoff.csv``. An earlier record run of
+``pdec_1100mhz`` and a full run of ``pdec`` were stopped by the machine's
+out-of-memory killer while other runs shared it, and count for nothing.
+
+``make signoff`` on a clean clone of commit 400b78e, placed beside the
+locked limits with an empty build folder and an empty HOME, took 3,285 s.
+It rebuilt the layout with the same final DEF and GDS, passed the own
+checks on the routed layout (floorplan, reset, stations, layout, scan
+shift, views, and the pin check against release 1.1's abstract, each with
+its bad input), and ran both configurations:
+
+====================================== =============================================
+Run                                    Verdict
+====================================== =============================================
+``signoff_18``, ``pdec``               SIGNOFF PASS, 30 checks, record and lock
+                                       compared
+``signoff_19``, ``pdec_1100mhz``       SIGNOFF OPEN, 26 checks passed, open on
+                                       ``bench``, ``coverage``, ``mutants`` and
+                                       ``gatesim`` (the listed bench fault)
+``signoff_18r``, ``pdec --release``    SIGNOFF PASS, 30 checks
+====================================== =============================================
+
+Their figures equal those of signoff_14 to signoff_17. ``--release`` was
+not run on ``pdec_1100mhz``, which is open. Excerpts:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 813 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+   OPEN  gatesim      20 of 24 items passed, 752 s
+   SIGNOFF OPEN pdec_1100mhz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults

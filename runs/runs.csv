@@ -60,3 +60,6 @@ layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; no
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_15, pdec_1100mhz: 25 checks passed; bench, coverage, mutants, gatesim failed on the locked bench's clock fault (listed), record had no rows"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_16, pdec --record: SIGNOFF PASS, 29 checks; runs/signoff.csv renewed"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_17, pdec_1100mhz --record: SIGNOFF OPEN, 25 checks passed, open only the listed bench, coverage, mutants and gatesim rows; runs/signoff.csv gets its rows"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_18, pdec in make signoff on a clean clone of 400b78e: SIGNOFF PASS, 30 checks, record and lock compared; final GDS SHA-256 bca39a07... as before"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_19, pdec_1100mhz in the same make signoff: SIGNOFF OPEN, 26 checks passed, open only on the listed rows"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_18r, pdec --release on the same build: SIGNOFF PASS, 30 checks"
