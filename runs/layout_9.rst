@@ -185,3 +185,17 @@ not run on ``pdec_1100mhz``, which is open. Excerpts:
    SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
    OPEN  gatesim      20 of 24 items passed, 752 s
    SIGNOFF OPEN pdec_1100mhz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+Release 1.2 at its own commit
+-----------------------------
+
+A clean clone of commit d8ec673, beside the locked limits of release 2.0,
+with an empty build folder and an empty HOME: ``make signoff-base``
+rebuilt release 1.1's database and gave SIGNOFF FAIL for ``pdec`` (29
+checks passed, only ``lock`` failed: ``signoff/pdec_1100mhz.limits.toml``
+missing, ``tb/pdec_tb.sv`` changed); ``make check-eco-start-bad`` passed;
+``make eco-signoff`` found the rebuilt DEF equal to release 1.1's
+("eco-start: the routed DEF is release 1.1's"), ran the ECO and gave
+SIGNOFF FAIL for ``pdec_eco1`` (30 checks passed, only ``lock`` failed).
+``make signoff`` runs the same targets but stops after the first failing
+sign-off, so they were run in turn.
