@@ -289,6 +289,7 @@ F2   The parity tree behind the bank read select    placement        Unchanged. 
                                                                      bank path rose to +22.9 ps, but the new
                                                                      placement put branch extraction at -72.6 ps,
                                                                      so it was not taken.
-F3   Windows that no DRC draw reaches.              unchecked layout Seeded draws chosen by screening on layout_9's the layout_9 DRC record     see the README's DRC row
-                                                                     GDS.
+F3   Windows that no DRC draw reaches.              unchecked layout Seeded draws chosen by screening seeds         the layout_9 DRC record    open: 334 of 372 target
+                                                                     1 to 158 on layout_9's GDS: the default                                   windows, 0 violations;
+                                                                     draw and 36 seeds.                                                        38 listed
 ==== ============================================== ================ ============================================== ========================== ========================

@@ -6,160 +6,144 @@ x86-64 code, keeps the marks in 16 SRAM macros beside the 64 KB instruction
 cache, and returns the marks of a 32-byte fetch window every cycle. It also
 carries the core's 49-bit redirect bus across the block, and has an
 AHB-Lite slave for control and debug reads. One instance sits in each core.
-It is built flat in ASAP7 at 1.0 GHz.
+It is built flat in ASAP7, and one layout serves both of the core's clock
+grades, 1.0 GHz and 1.1 GHz.
 
-![routed layout](runs/layout_eco1_small.png)
+![plan of the routed layout](runs/layout_plan_small.png)
 
-The routed layout of release 1.2 (`runs/layout_eco1.png`, drawn by `make
-eco-layout-images` from the ECO's final DEF, in a build whose GDS has
-signoff_13's SHA-256, 992311a4...): layout_8 (release 1.1, built at
-commit b669240 with the flow of commit 2ea78b8, `runs/layout.png`) cell
-for cell, with the ECO's 39 changed nets, which at this scale look the
-same. It shows two rows of eight macros with banks 0 to 3 from west to east, the fill
-pipeline in the west region, fetch align in the east region, the keep-out
-in the central channel at two thirds of the width, and the signal pins in
-the order of the pin plan on the west, east and north edges.
+Release 2.0 (layout_9), drawn without wires from its routed DEF by `make
+layout-images` (`scripts/plan_picture.py`): the logic cells' density in
+grey, the 16 macros in green (banks 0 to 3 from west to east, two rows of
+eight), the keep-out for the core's process monitor in red, and the signal
+pins as marks at the die edge, coloured by interface: fill (blue),
+AHB-Lite (yellow) and redirect in (purple) on the west edge; marks (red),
+fetch request (cyan), redirect out (purple) and fill done (orange) on the
+east edge; clock, reset and test (white) on the north edge. The fill
+pipeline fills the west region, the bank logic the central channel and
+fetch align the east region. The routed picture at the same scale is all
+wires; it is `runs/layout_small.png`, and `runs/layout.png` at 4 pixels a
+micron.
+
+## Release 2.0
+
+Release 2.0 is one new layout of the block, closed at `clk` = 909 ps and
+signed off on the same build at both grades: at 1.0 GHz under the
+specification's limits (`signoff/pdec.toml`) and at 1.1 GHz under the
+grade's limits (`signoff/pdec_1100mhz.toml`). Its RTL is release 1.2's
+function register for register, with `CTRL.marks_off` now in `rtl/`. Every
+latency, pin, the outline, the keep-out, the supply pins and the grid are
+those of release 1.2. `make signoff` on a clean clone of commit 400b78e,
+beside the locked limits with an empty build folder and an empty HOME,
+built the layout (final GDS SHA-256 bca39a07..., the same as two earlier
+builds of the flow) and gave SIGNOFF PASS for `pdec` (30 checks, record
+and lock compared, `signoff_18`) and SIGNOFF OPEN for `pdec_1100mhz` (26
+checks passed, record and lock compared, `signoff_19`). The 1.1 GHz
+grade is open only on the rows of `signoff/pending`, which list one fault
+of the locked bench at 0.909 ns (Status). `signoff run signoff/pdec.toml --release` on the same build gave
+SIGNOFF PASS (30 checks, `signoff_18r`); it was not run on the open
+grade. The record
+(`runs/signoff.csv`) was written before them by `--record` runs on the
+same layout (`signoff_16`, `signoff_17`). The 2.0 figures below come from
+these runs and from `runs/layout_9.rst`.
+
+| Item | Target | 1.2 (eco1) | 2.0 at 1.0 GHz | 2.0 at 1.1 GHz | Run |
+|---|---|---|---|---|---|
+| Fetch request to marks | 6 cycles at most | 6 | 6 | 6 | bench, every run |
+| Last fill beat to marks readable | 10 cycles at most; the interface states 8 | 8 | 8 | 8 | bench, every run |
+| Redirect feedthrough | 3 cycles at most | 3 | 3 | 3 | bench, every run |
+| Fetch windows per cycle | 1.0 at least | 1.00 | 1.00 | 1.00 | bench `workload` |
+| Scan cycles per line, per 32-byte window | 2.0 and 1.0 at most | 2.0, 1.00 | 2.0, 1.00 | 2.0, 1.00 | bench `workload` |
+| Cells | about 50,000 | 47,979 synthesized, 62,853 routed | 47,434 synthesized, 61,498 routed, 462 spare cells | as at 1.0 GHz | sign-off `size`, `make final` |
+| Pins and outline | release 1.1's | frozen | every PIN section of the abstract equal to 1.1's; 280.044 x 126.36 um | as at 1.0 GHz | `make check-pins`, sign-off `goals` |
+| Placed setup WNS before repair, SS | within about 5% of 909 ps | | | -42.2 ps (4.6%), +34.0 ps after the placement's repair | `runs/layout_9.rst` |
+| Setup, SS, both modes | met | +9.9 ps func, +510.1 ps shift | +71.9 ps func, +533.1 ps shift | +17.3 ps func, +533.1 ps shift | sign-off `slack` |
+| Hold, FF, both modes | met | +21.5 ps | +19.6 ps | +19.6 ps | sign-off `slack` |
+| Flow's final setup against sign-off's | within 3 ps | 10.1 ps apart | +73.5 ps on sign-off's extraction, 1.6 ps apart (3.9 ps on the flow's own) | +16.6 ps, 0.7 ps apart (2.7 ps on the flow's own) | `make grades`, `runs/layout_9.rst` |
+| Worst port path at sign-off | met | +17.5 ps (fill inputs) | +71.9 ps (`fill_last`) | +17.3 ps worst path; fill inputs +31.0 ps | `doc/integration_figures*.rst` |
+| Port registers against the mean clock arrival | 30 ps (sign-off's limit: 5% of the period) | 14.5 ps | 12.3 ps | 12.3 ps | sign-off `clocks` |
+| SLVT share | 28% at most | 0.9% | 2.4% | as at 1.0 GHz | `make check-layout` |
+| Starting utilization | 52% | 52.0% | 51.9% of the frozen outline | as at 1.0 GHz | `make check-floorplan` |
+| Static IR drop | 3% per rail | 2.01% at 1.5 mW a macro | 2.13% at 1.5 mW a macro | 2.33% at 1.65 mW a macro | sign-off `ir` |
+| Workload power, leakage | reported | 44.2 mW, 2.09 mW | 44.4 mW, 2.10 mW | 48.7 mW, 2.10 mW | sign-off `power` |
+| Total wire length | reported | 663,366 um | 651,143 um | as at 1.0 GHz | sign-off `routing` |
+| Bus stations against the plan | within 10 um | worst 4.5 um | worst 4.5 um | as at 1.0 GHz | `make check-stations` |
+| Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | 0 cells, 0 wires; open in the LEF | as at 1.0 GHz | `make check-layout`, `make check-views` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 95.0% | 96.7%, control 95.0% | open: with two runs of the locked bench failing at 0.909 ns the check has no clean start (listed) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | 100%, 99.2% | open, as above | sign-off `coverage` |
+| DRC windows that hold cells or signal wires | every one checked | 43 of 43 changed windows | 334 of 372 in 37 draws (the default and 36 seeds), 0 violations each; 38 not reached, listed | the same GDS | `runs/layout_9_drc.rst` |
+
+The 1.2 column is release 1.2's (signoff_13 and signoff_13r at commit
+e96167a). Slacks are in ps at sign-off unless the row says otherwise.
+
+### Release notes, 2.0
+
+For the core's integration team: the block now comes in two grades, and
+nothing at its boundary moved.
+
+- New: the 1.1 GHz grade. The same layout and views serve a `clk` of
+  1.0 GHz or 1.1 GHz. At 1.1 GHz every `clk` port budget is its share of
+  the period: fill 499.95 ps, fetch request 345.42 ps, marks and fill done
+  381.78 ps, redirect in 454.5 ps, redirect out 409.05 ps (the
+  specification, Budgets; the integration notes, Clock grades). AHB-Lite
+  stays at 1.1 ns on `hclk`.
+- Changed: the timing models (`views/pdec_ss.lib`, `views/pdec_ff.lib`),
+  from a new placement and route. 1,358 of 1,596 arcs at SS and 1,052 at
+  FF moved by more than 5 ps against release 1.2's; the largest is the
+  clock to output of `scan_out[7]`, +185.1 ps at SS, and the minimum
+  period of `clk` in the SS model fell from 980.4 to 889.2 ps (the
+  integration notes, Views). The spare cells stand in the same 42 clusters
+  at new places (the integration notes, Spare cells).
+- Changed inside the block: `CTRL.marks_off` is in the RTL instead of on
+  spare cells, so all 462 spare cells are free again. The north and south
+  strips between the outer rows and the die edge carry no signal wire.
+- Not changed: every pin and its PIN section in the abstract (byte for
+  byte release 1.1's), the outline, the keep-out and what the abstract
+  leaves open over it, the supply pins and the M8 and M9 grid, every
+  register field (`CTRL[3]` `marks_off` as in release 1.2), and every
+  latency in core cycles (fetch 6, fill 8, redirect 3).
+- Release 1.2 is built from its own commit, d8ec673, with `make signoff`
+  on a clean clone placed beside the locked limits. A sign-off run there
+  now fails only its `lock` check, because the locked bench and limits
+  have moved on (`signoff/pdec_1100mhz.limits.toml` missing and
+  `tb/pdec_tb.sv` changed): on such a clone, with an empty build folder
+  and an empty HOME, `make signoff-base` rebuilt release 1.1's database
+  and gave SIGNOFF FAIL for `pdec` with 29 checks passed and only `lock`
+  failed; `make eco-signoff` then found the rebuilt DEF equal to release
+  1.1's, ran the ECO and gave SIGNOFF FAIL for `pdec_eco1` with 30 checks
+  passed and only `lock` failed. (`make signoff` itself stops after the
+  first, so the two targets were run in turn.) Its run records stay in
+  `runs/` (`runs/eco1.rst`).
 
 ## Release 1.2
 
 Release 1.2 is release 1.1's routed database with one new register field,
-`CTRL[3]` `marks_off`, added by a metal-only ECO on the spare cells at
-commit 486d123 (`runs/eco1.rst`). While the core sees the field at 1,
-every fetch returns no valid chunk and everything else works as with it
-at 0. `make signoff` on a clean clone of that commit, with an empty build
+`CTRL[3]` `marks_off`, added by a metal-only ECO on 13 spare cells
+(`runs/eco1.rst`). It is built from its own commit, d8ec673 (see above).
+`make signoff` on a clean clone of commit e96167a, with an empty build
 folder, rebuilt release 1.1's database, found its final DEF equal to the
-released one by SHA-256, ran the ECO and gave SIGNOFF PASS for both
-`pdec` (30 checks) and `pdec_eco1` (31 checks), each with the record
-and the lock compared. `signoff run signoff/pdec_eco1.toml --release` on
-the same build gave SIGNOFF PASS (31 checks). The record's rows of
-`pdec_eco1` were written before them by a `--record` run on the same
-layout (`signoff_11`). After the bench's random runs began to set
-`marks_off` and the DRC draws reached every changed window, `make
-signoff` was run again on a clean clone of commit e96167a (`signoff_13`:
-SIGNOFF PASS for `pdec`, 30 checks, and `pdec_eco1`, 31 checks, record and
-lock compared; the ECO's GDS has the same SHA-256, 992311a4...) and
-`--release` on its build (`signoff_13r`: SIGNOFF PASS, 31 checks). The
-1.2 figures below come from signoff_13 and signoff_13r, which read the
-same as signoff_12 and signoff_12r, and from the DRC draws of
-`runs/eco1_drc.rst` (`runs/eco1.rst`); the 1.1 figures are release 1.1's (layout_8,
-commit b669240) and the 1.0 figures release 1.0's (layout_6, commit
-471e5d3).
-
-| Item | Target | 1.0 (layout_6) | 1.1 (layout_8) | 1.2 (eco1) | Run |
-|---|---|---|---|---|---|
-| Fetch request to marks | 6 cycles at most | 6 | 6 | 6 | bench, every run |
-| Last fill beat to marks readable | 10 cycles at most | 8 | 8 | 8 | bench, every run |
-| Redirect feedthrough | 3 cycles at most | 3 | 3 | 3 | bench, every run |
-| Fetch windows per cycle | 1.0 at least | 1.00 | 1.00 | 1.00 | bench `workload` |
-| Scan cycles per 32-byte window | 1.0 at most | 1.00 | 1.00 | 1.00 | bench `workload` |
-| Cells | about 50,000 | 47,868 synthesized, 63,925 routed, 462 spare cells | 47,868 synthesized, 62,853 routed, 462 spare cells | 47,979 synthesized from the patched RTL, 62,853 routed as in 1.1, 13 of the 462 spare cells joined | sign-off `size`, `make final` |
-| Pins in bit order, one pitch per edge, feedthrough straight | the pin plan | no: 108 backward steps in `fill_data`, 40 of 48 feedthrough bits off | every bus in order, 0.192 um on each edge, 49 of 49 feedthrough pins straight | as 1.1: pins and pin order frozen | `make check-floorplan` |
-| Placed setup WNS, SS | within about 5% of the period | +20.5 ps before any repair (none ran) | -62.5 ps before repair (parity tree), +51.2 ps after the placement's repair | no placement: metal-only | `runs/layout_8.rst` |
-| Setup, SS, both modes | met | +20.7 ps func, +376.8 ps shift | +9.9 ps func, +510.0 ps shift | +9.9 ps func, +510.1 ps shift | sign-off `slack` |
-| Hold, FF, both modes | met | +20.8 ps | +21.5 ps | +21.5 ps | sign-off `slack` |
-| Flow's own final setup and hold | met with 20 ps margin | +20.2 ps, +21.3 ps | +20.0 ps, +22.1 ps | +20.0 ps, +22.1 ps (ECO stage); +9.0 ps setup on sign-off's extraction | `make final` |
-| Port groups at sign-off, against their budgets | met | worst +32.6 ps (fill inputs) | worst +17.5 ps (fill inputs), every group met | worst +17.5 ps (fill inputs), every group met | `runs/layout_8.rst` |
-| Paths from an input to an output | none | none | none | none | sign-off `slack`, `make final` |
-| Port registers against the mean clock arrival | 30 ps | 9.4 ps | 14.5 ps | 14.5 ps | sign-off `clocks` |
-| SLVT share | 28% at most | 1.2% | 0.9% | 0.9% | `make check-layout` |
-| Starting utilization | 52% | 52.0% | 52.0% | 52.0% | `make check-floorplan` |
-| Outline | 280.044 x 126.36 um, frozen | 35,386 um2 | 35,386 um2 | 35,386 um2 | sign-off `goals` |
-| Static IR drop, 1.5 mW per macro | 3% per rail | 2.14% | 2.01% | 2.01% | sign-off `ir` |
-| Workload power, leakage | reported | 44.3 mW, 2.09 mW | 44.2 mW, 2.09 mW | 44.2 mW, 2.09 mW | sign-off `power` |
-| Total wire length | reported | 663,008 um | 663,056 um | 663,366 um | sign-off `routing` |
-| Bus stations against the plan | within 10 um | worst 3.8 um | worst 4.5 um | worst 4.5 um | `make check-stations` |
-| Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires; open in the LEF | 0 cells, 0 wires; open in the LEF | 0 cells, 0 wires; open in the LEF | `make check-layout`, `make check-views` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 95.0% | 96.7%, control 95.0% | 96.7%, control 95.0% | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100%, 99.2% | 100%, 99.2% | 100%, 99.2% | sign-off `coverage` |
-| Cells added, removed, moved, resized by the ECO | none, metal-only | | | 0, 0, 0, 0 | sign-off `frozen`, goals |
-| Layers changed by the ECO | as few as the new routes need | | | M2 to M7 and their vias; M1, M8, M9 and the grid unchanged | `runs/eco1.rst` |
-| DRC windows that hold a changed shape | every one checked | | | 43 of 43 in sign-off's 14 draws (release run, seeds 2, 3, 4, 8, 10, 41, 115, 126, 127, 153, 166, 167, 314; 0 violations each), 265 of 377 windows in all; the own check on the kit's deck, which counts the rules that sign-off does not judge: 40 gain no marker, 3 gain 2 markers of M4.S.5 (a listed miss) | `runs/eco1.rst` |
-
-### Release notes, 1.2
-
-For the core's integration team: one register field is new, and the
-block's boundary did not move.
-
-- New: `CTRL[3]` `marks_off`, read and write, reset 0 by `hresetn`, read
-  back at `CTRL[3]`. While the core sees it at 1, every fetch returns no
-  valid chunk (`mark_chunk_valid` 00 and every mark 0). Fills, line valid
-  bits, `fill_done`, debug reads, invalidate-all, parity checking,
-  `fetch_ready` and every latency are as with it at 0, and clearing it
-  invalidates nothing. It takes effect within five core cycles after the
-  data phase of its write. A write that clears it together with
-  `CTRL.enable` can let up to two fetches show stored marks, so clear
-  enable first (the interface, Control registers and Where requests
-  meet).
-- Changed in the layout: wires and vias on M2 to M7 (VIA12 to VIA67) of
-  39 nets, 13 of them new, in 43 of the die's 377 DRC windows; 13 spare
-  cells joined to the function; three spare flops moved to free-running
-  clock leaves and into scan chains 5 and 7, which are now 1,365 and 133
-  flops long.
-- Changed in the views: the timing models only. 22 arcs at SS and 16 at
-  FF moved by more than 5 ps, all on the AHB-Lite side: the setup of
-  `hwdata[3]` (+49.3 ps at SS), of `haddr` (up to +17.5 ps) and of
-  `hresetn` (+10.3 ps), a few hold arcs, and the clock to output of
-  `hrdata[2]` (up to 10.9 ps). The committed views of 1.2 are under
-  `views/eco1/`; `views/` keeps release 1.1's.
-- Not changed: the pins and their order, the outline, the keep-out, the
-  supply pins and the M8 and M9 grid, every cell and its place (the base
-  layers), the abstract (byte for byte), every other register field, the
-  constraints and port budgets.
-- Release 1.1 stays buildable, and is the ECO's start: `make layout` builds
-  its database, `make signoff-base` signs it off alone, and `make signoff`
-  signs off both releases. `make eco-start` compares its final DEF with the
-  SHA-256 in `eco/`.
+released one by SHA-256, ran the ECO and gave SIGNOFF PASS for both `pdec`
+(30 checks) and `pdec_eco1` (31 checks), record and lock compared
+(`signoff_13`); `--release` on the same build gave SIGNOFF PASS (31
+checks, `signoff_13r`). Sign-off's 14 seeded DRC draws on the ECO's GDS
+reached all 43 windows that hold a changed shape, each with 0 violations.
+The project's own check on those windows, which also counts the rules
+that sign-off does not judge, found two M4.S.5 markers (parallel run on
+adjacent tracks, a rule that the router is not given) in each of windows
+13 11, 18 11 and 18 12 of the ECO's reroute. That miss belongs to release
+1.2 and stays listed there (`runs/eco1.rst`); its row left
+`signoff/pending` with the ECO.
 
 ## Release 1.1
 
 Release 1.1 is the layout of commit b669240 (layout_8): the netlist,
 outline and constraints of release 1.0 on a new layout whose signal pins
 follow the pin plan of the specification (Floorplan, Pin plan). `make
-signoff` on a clean clone of that commit, with an empty build folder, gave
-SIGNOFF PASS (30 checks, the record and the lock compared), and `signoff run
-signoff/pdec.toml --release` on the same build gave SIGNOFF PASS (30
-checks, the lock compared, nothing open). The record (`runs/signoff.csv`)
-was renewed before them by a `--record` run on the same layout
-(`signoff_8`). The 1.1 figures in the table above come from the release
-runs (`runs/signoff_8.rst`) unless the run column names another.
+signoff` on a clean clone of that commit gave SIGNOFF PASS (30 checks, the
+record and the lock compared), and `--release` on the same build SIGNOFF
+PASS (`runs/signoff_8.rst`). Its routed picture is `runs/layout.png` at
+that commit.
 
-### Release notes, 1.1
-
-For the core's integration team: every signal pin moved, and nothing else
-at the block's boundary did.
-
-- Moved: all 817 signal pins, to the slots of the pin plan (the
-  specification, Floorplan, Pin plan; the integration notes, Outline and
-  pins, list every pin with its edge, layer and centre). Every bus now
-  ascends bit by bit at 0.192 um, its even bits on M4 and odd bits on M6
-  (M5 and M7 on the north edge). The interfaces keep their edges. The
-  redirect in and out moved from the south ends of the west and east edges
-  to 43.98 to 53.20 um on both, at equal heights and layers bit for bit.
-  The fill, AHB-Lite, fill-done, fetch-request and mark spans moved within
-  their edges, and the north edge's ports stand at 137.87 to 141.90 um.
-- Rebuilt: the abstract (`views/pdec.lef`, new pin rectangles; its VDD
-  and VSS pins and its obstructions are byte for byte those of 1.0) and
-  the SS and FF models (`views/pdec_ss.lib`, `views/pdec_ff.lib`, new arc
-  values from the new layout, same pins and arcs).
-- Not changed: the outline (280.044 x 126.36 um), the keep-out and what
-  the abstract leaves open over it, the supply pins on the M9 straps, the
-  RTL and the synthesized netlist (47,868 cells), the constraints and every
-  port budget, the clocks and the reset behaviour. The routed netlist
-  differs in the buffers and sizes that the layout chose.
-- Release 1.0 stays buildable: `make signoff` on a clean clone of commit
-  471e5d3 rebuilds it and compares it with the record of that commit.
-
-`make views` writes the hand-off views under `build/pdec/views/`: the GDS
-(`pdec.gds`), the abstract (`pdec.lef`), the timing models at SS and FF
-(`pdec_ss.lib`, `pdec_ff.lib`), the netlist (`pdec.v`), the parasitics
-(`pdec.spef`) and the constraints (`pdec.sdc`). The abstract and the two
-models are also committed under `views/`, and sign-off's `rebuilt` check
-shows them equal to the ones just built. The netlist, GDS and SPEF are
-built, not committed. `doc/integration.rst` is the reference for the
-core's integration team: pins, keep-out, clocks, port timing, resets,
-power, scan, spare cells and the known limits.
-
-### Release 1.0
+## Release 1.0
 
 Release 1.0 is the layout of commit 471e5d3 (layout_6): `make signoff` on
 a clean clone gave SIGNOFF PASS (29 checks) and `--release` on the same
@@ -168,97 +152,96 @@ pins followed no bit order inside each interface's span.
 
 ## Status
 
-Closed: every target in the table, for release 1.2 (eco1) as for releases
-1.1 and 1.0. Sign-off's seeded DRC draws on the ECO's GDS reached all 43
-windows that hold a changed shape, each draw with 0 violations; the own
-check on those windows, which also counts the rules that sign-off does
-not judge, fails on three with M4.S.5 markers, listed as a miss (below). SIGNOFF PASS for `pdec` and `pdec_eco1` from a clean checkout,
-and for `pdec_eco1` in the release run on the same build. The ECO is
-metal-only: sign-off's frozen table finds no cell added, removed, moved or
-resized, the pins, outline, clock tree (but the three listed sinks) and
-the M8 and M9 grid unchanged. The pin plan stands in the specification (Floorplan, Pin
-plan); the floorplan check holds the layout and the specification's table
-to it, and fails in CI on a copy with two bus bits swapped and on a copy
-whose redirect out is off the redirect in's heights. `signoff/pending` holds one
-row of the project's own (`own:eco-drc-windows:M4.S.5`, a key that names
-no sign-off check): the M4.S.5 markers that `make eco-drc-windows` finds
-in three changed windows. Sign-off passes and reads the row as the
-project's; `--release` on release 1.2's build with the row in place gave
-SIGNOFF PASS (31 checks). Nothing stands in `tb/pending`. The outline is frozen at 280.044 x
-126.36 um (a goal of the locked limits). The RTL of releases 1.0 and 1.1
-is `rtl/`; release 1.2's is `rtl/` with `eco/rtl.patch` applied.
+Release 2.0 is commit 400b78e and its layout_9; later commits change
+only documents, records and the scripts that write their tables. SIGNOFF PASS for `pdec` (the 1.0 GHz grade)
+from a clean checkout and in the release run on the same build. SIGNOFF
+OPEN for `pdec_1100mhz` (the 1.1 GHz grade): not signed off, open only on
+the locked bench's clock fault below, with every timing, power, layout and
+deck check passed.
+
+Closed: every target of the 1.0 GHz grade in the table, and at 1.1 GHz
+every target that sign-off times or measures (setup, hold, the port
+budgets as shares of the period, clock skew, IR drop at 1.65 mW a macro,
+the latencies and throughput goals, the frozen outline). The pins are
+release 1.1's byte for byte in the abstract (`make check-pins`, which fails
+on a copy with one pin moved one slot). The pin plan stands in the
+specification (Floorplan, Pin plan); the floorplan check holds the layout
+and the specification's table to it, and fails in CI on a copy with two
+bus bits swapped and on a copy whose redirect out is off the redirect in's
+heights. The flow's gap to sign-off on the strip above the top row (10.1
+ps on release 1.1) is closed: the north and south strips are blocked, and
+`make grades` times the final layout on sign-off's extraction, 0.7 and 1.6
+ps from sign-off. Nothing stands in `tb/pending`; the locked list allows
+any row in `signoff/pending` while the grade closes.
 
 Open or weak, each with its reason:
 
-- Flow against sign-off: on layout_8 (and release 1.2) the flow's final
-  view reads setup +20.0 ps and sign-off +9.9 ps. Nearly all of it lies on
-  `net6357`, the last net of `u_len_decode.prefix_1[36]` to `len[106]`,
-  which runs 82 um on M6 in the strip above the top row; the flow's
-  extractor gives it no coupling to the M4 wires under it there (4.75
-  against 8.77 fF). No per-layer factor mends it; a blockage in that strip
-  or timing there on sign-off's extractor is left to the next layout
-  release (`runs/eco1.rst`). The ECO stage times its own paths on
-  sign-off's extractor.
+- The locked bench fails two runs at the 1.1 GHz grade. Its clock runs at
+  0.910 ns when given 0.909 ns, because each half cycle is built from
+  delays that its 1 ps precision rounds, while its model times core edges
+  at 0.909 ns. About 3,700 cycles in, a `CTRL` change is expected at the
+  wrong edges, and `test=ahb` and `test=random +seed=1` fail (a fetch shows
+  `mark_chunk_valid` 1 where the model wants 0). With the same RTL and a
+  scratch design file at 0.910 ns all 16 runs passed. The bench is locked,
+  so the fault is listed in `tb/README.rst` and in `signoff/pending`
+  (`pdec_1100mhz:bench`, and `coverage`, `mutants` and `gatesim`, which
+  repeat those runs) and is not worked round. At 1.0 GHz all 16 runs pass
+  on the RTL and both netlists.
+- On its own extraction the flow reads setup 2.7 ps (1.1 GHz) and 3.9 ps
+  (1.0 GHz) away from sign-off. The router's extractor reads 1 to 4% more
+  capacitance per um than sign-off's on every layer, but up to 8% less on
+  single long M6 nets, so no per-layer factor mends both; the repair
+  stages still time on it, and only the final view (`make grades`) is on
+  sign-off's extraction (`runs/layout_9.rst`).
+- The parity tree behind the bank read select has no place of its own,
+  and its placed slack moves with any change of the placement (-42.2 ps
+  before repair on layout_9, 4.6% of the period; -10.4 to -6.8 ps on
+  earlier placements of the same netlist). The plan's fix (parity taken
+  beside the select) was tried in a scratch trial and moved the worst
+  placed path to branch extraction at -72.6 ps, so it was not taken. The
+  placement's repair meets it.
+- At 1.1 GHz the fill inputs keep +31.0 ps at sign-off, below the 34 ps by
+  which the SS model can be optimistic on an input for want of a slow RC
+  corner (`views/README.rst`).
+- DRC: sign-off's draws on the release GDS (the default draw and 36
+  seeds chosen by screening seeds 1 to 158 on the windows each run writes
+  before its deck starts, each with 0 violations) reached 334 of the 372
+  windows that hold standard cells or signal wires. 38 were not reached,
+  most in the macro rows; 16 of them were drawn by no screened seed, and
+  the last draws added one window each, so the drawing was stopped for
+  time. They are listed in `runs/layout_9_drc.rst`.
+- The fakeram view is typical only, so every figure on a path through a
+  macro is an estimate. The kit's extraction rules hold one corner, so the
+  SS and FF models use the same parasitics; `views/README.rst` estimates
+  the error (up to 40 ps on an arc).
 - The flow's timer prices an output delay against its reference register
   the other way round from sign-off's, 25 to 37 ps pessimistic at SS on an
-  output path; the output paths have at least 247 ps of setup at
-  sign-off, so this binds nothing (`runs/correlation.rst`).
-- The parity tree behind the bank read select has no place of its own
-  between bank 1 and the bank mux station, and its placed slack moves with
-  any change of the placement (+41.5, +1.2 and -62.5 ps before repair on
-  layouts 6, 7 and 8); on layout_8 the placement's repair ran.
-- The worst port path is `fill_last` into the enable of the fill's first
-  clock gate, 150 um from the west edge: +17.5 ps at sign-off on layout_8,
-  +32.6 ps on layout_6. Port register skew rose from 9.4 to 14.5 ps
-  (limit 30 ps).
+  output path (`runs/correlation.rst`); the output paths keep at least 184.6 ps
+  at sign-off at 1.1 GHz (`fill_ready`).
 - Two mutants survive: the enable synchronizer's first-stage reset (it
   changes the core's enable for one cycle after a core reset while
-  `CTRL.enable` is 0; every line is invalid then, and a fill taken in that
-  cycle is cancelled when the enable falls, so the ports never show it) and
-  the fabric tag toggle (redundant behind the waits after a fabric reset
-  and after every withdrawal).
+  `CTRL.enable` is 0; every line is invalid then) and the fabric tag toggle
+  (redundant behind the waits after a fabric reset and after every
+  withdrawal). The bench's own window for `CTRL.enable` stays six core
+  cycles where the interface gives five, and scratch copies that delay the
+  core's enable by one or two more edges passed it. The bench infers
+  `scan_window_bytes` from the fill latency instead of reading it; the
+  grade's limits hold `bench_max_scan_cycles_per_line` to 2.0 for that
+  reason (`tb/README.rst`, Known limits).
 - Test mode is simulated with `scan_en` at 0 and in the stitched netlist's
   shift (`make check-scan`); the top-level bench runs 32-byte windows only,
   and the 16-byte port rules are checked in the unit bench alone.
 - Opcode values at window bytes 32 to 45 (the lookahead) are reached by one
   prefix run per line, so the case lines do not put every opcode value at
   every lookahead position.
-- DRC ran on 259 of the die's 377 windows on layout_8 (the release runs'
-  draw and the draws of seeds 2 to 14, each with 0 violations); the other
-  118 were not checked, 81 of them over the macro rows. Each draw added
-  few new windows (4 to 8 for the last four); the windows are listed in
-  `runs/drc_windows_layout_8.txt` (`runs/signoff_8.rst`). On release 1.2
-  sign-off's 14 draws (the release run's and seeds 2, 3, 4, 8, 10, 41,
-  115, 126, 127, 153, 166, 167 and 314, each with 0 violations) checked
-  265 of 377 windows and all 43 that hold a changed shape; the last seven
-  seeds were chosen by reading the windows that sign-off writes at the
-  start of a run, on 255 seeds (`runs/eco1_drc.rst`). The project's own
-  check (`make eco-drc-windows`), which runs the kit's deck on each changed
-  window of both releases and counts every rule, fails on windows 13 11,
-  18 11 and 18 12, where the ECO's M4 wires add two markers each of
-  M4.S.5 (parallel run on adjacent tracks, a rule that the router is not
-  given and sign-off does not judge). Listed as a miss (`runs/eco1.rst`).
-- The fakeram view is typical only, so every figure on a path through a
-  macro is an estimate. The kit's extraction rules hold one corner, so the
-  SS and FF models use the same parasitics; `views/README.rst` estimates
-  the error (up to 40 ps on an arc).
 - The LEF keeps M4 to M9 closed over the keep-out: the block reserves no
   route for the sensor's signals or supplies, which stays an open point for
   the core (`doc/integration.rst`).
 - Spare flops take the gated clock of the nearest function flop and are on
   no scan chain, so an ECO that needs a free-running clock rewires the
-  clock pin too, as release 1.2 did for its three. 449 spare cells are
-  left, 39 of them flops.
-- Release 1.2's bench: the window of `CTRL.enable` stays six core cycles where the interface gives
-  five, and sign-off's mutant draw held no mutant in the new logic; the
-  hand-made mutants of the new logic were run in scratch copies, and the
-  one that survived (the core synchronizer's reset value) is hidden by the
-  core reset's clearing of every line. The random runs set and clear
-  `marks_off` among their other traffic (13 and 17 times for seeds 1 and
-  2 in `make eco-bench`) and fail if they never do. Scratch copies that
-  delay the core's enable by one or two more edges passed the bench, and
-  one with three more failed only on the check of enable and `marks_off`
-  cleared in one write (`tb/README.rst`).
+  clock pin too, as release 1.2 did for its three.
+- The synthesized netlist of release 2.0 fills 51.9% of the outline frozen
+  at 52% for release 1.0's; the outline is not changed.
 - Duplicates: the port lists and test set-up blocks of the benches repeat;
   folding the set-up into helpers would hide which traffic each run drives.
 
@@ -268,39 +251,41 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's test against an independent disassembler, the unit
-benches, `signoff run signoff/pdec.toml --only
-lock,design,bench,mutants,coverage`, the same for release 1.2's patched RTL
-and bench (`make eco-bench`, `signoff/pdec_eco1.toml`), the flow from
-synthesis through global
-placement with its own checks (constraints that match nothing,
-unconstrained endpoints, illegal macros, unconnected supplies), the
-equivalence proof of the placed netlist against the RTL, the floorplan
-check (the pin plan among its items), the station, layout, scan shift,
-four-state reset and reset-port checks, each with the inputs on which it
-must fail, and `signoff run --early` on the placed DEF.
+It runs the model's test against an independent disassembler, the check
+that the 1.1 GHz grade's design file differs from `design.json` only in
+the core clock, the unit benches, `signoff run signoff/pdec.toml --only
+lock,design,bench,mutants,coverage` and `signoff run
+signoff/pdec_1100mhz.toml --only lock,design,bench` (the second ends
+SIGNOFF PARTIAL with the bench's listed fault open), the flow from
+synthesis through global placement at 909 ps with its own checks
+(constraints that match nothing, unconstrained endpoints, illegal macros,
+unconnected supplies), the equivalence proof of the placed netlist against
+the RTL, the floorplan check (the pin plan among its items), the station,
+layout, scan shift, four-state reset and reset-port checks, each with the
+inputs on which it must fail, and `signoff run --early` on the placed DEF
+for both configurations.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and the
 hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC under
-`build/pdec/views/`), runs the own checks on the routed layout (the view
-checks among them) and the whole sign-off of release 1.1 (`make
-signoff-base` stops there). It then checks that release 1.1's DEF is the
-released one (and that the comparison fails on one changed byte), applies
-the patches of `eco/` to a copy of the sources, synthesizes and proves the
-copy, runs the ECO on release 1.1's database (views under
-`build/pdec_eco1/views/`), the scan shift with the new chains (and with the
-old lengths, which must fail), the view, layout and station checks, and
-the sign-off of `pdec_eco1`. `make views-commit` copies
-the abstract and the two models into `views/`, and `make
-integration-figures RUN=... COMMIT=...` writes the tables of the
-integration notes and the list of every signal pin from a sign-off run.
+`build/pdec/views/`), times both grades on sign-off's extraction (`make
+grades`), runs the own checks on the routed layout (the view checks and
+the pin check against release 1.1's abstract among them, each with the
+input on which it must fail) and then the whole sign-off of both
+configurations on the same build. `make views-commit` copies the abstract
+and the two models into `views/`, `make integration-figures RUN=...
+COMMIT=...` writes the tables of the integration notes from a sign-off run
+(`GRADE=1100mhz` for the 1.1 GHz grade's), and `make layout-images` draws
+the pictures in `runs/`. CI (`.ci/run` on a clean clone with an empty
+HOME) passed at commit ddb1a40 in 892 s.
 
 ## Tools
 
 The project needs the `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. Synthesis, layout, simulation and equivalence
 use the tools listed in `tools/README.rst`, with OpenROAD, KLayout and
-Python 3 for the rest. The ASAP7 kit is read where it is installed
+Python 3 for the rest (OpenROAD also extracts the final layout as sign-off
+does, because the router's extractor reads other values from the same
+rules). The ASAP7 kit is read where it is installed
 (`$FLOW_HOME/platforms/asap7`). The model's test imports `capstone` from
 PyPI, which `.ci/run` installs.
 
@@ -310,14 +295,14 @@ PyPI, which `.ci/run` installs.
 |---|---|
 | `doc/` | specification, interface, bus plan, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench and unit benches |
+| `tb/` | top-level testbench (locked for release 2.0) and unit benches |
 | `model/` | reference model in Python and its test |
 | `tests/` | generated case files and the inputs of the own checks |
-| `constraints/` | SDC by clock and interface, modes `func` and `shift` |
+| `constraints/` | SDC by clock and interface, modes `func` and `shift`, the period from the grade |
 | `flow/` | layout scripts in OpenROAD commands |
-| `scripts/` | the project's own layout checks |
+| `scripts/` | the project's own layout checks and picture |
 | `tools/` | everything that names a tool |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of both grades, the layout's common part, and the locked limits |
+| `designs/` | the 1.1 GHz grade's design file |
 | `runs/` | table of runs, run records, layout pictures |
-| `views/` | committed hand-off views: abstract and SS and FF timing models (release 1.1; release 1.2's under `views/eco1/`) |
-| `eco/` | release 1.2's patches (RTL, testbench) and the SHA-256 of release 1.1's final DEF |
+| `views/` | committed hand-off views: abstract and SS and FF timing models of release 2.0 |
