@@ -207,9 +207,11 @@ Open or weak, each with its reason:
   seeds chosen by screening seeds 1 to 158 on the windows each run writes
   before its deck starts, each with 0 violations) reached 334 of the 372
   windows that hold standard cells or signal wires. 38 were not reached,
-  most in the macro rows; 16 of them were drawn by no screened seed, and
-  the last draws added one window each, so the drawing was stopped for
-  time. They are listed in `runs/layout_9_drc.rst`.
+  most in the macro rows; 17 of them were drawn by no screened seed whose
+  draw can be tallied (windows 24 0, 24 1 and 24 2, a strip of cells 3 um
+  wide beside a macro, only by seeds whose window files the tally's reader
+  cannot place), and the last draws added one window each, so the drawing
+  was stopped for time. They are listed in `runs/layout_9_drc.rst`.
 - The fakeram view is typical only, so every figure on a path through a
   macro is an estimate. The kit's extraction rules hold one corner, so the
   SS and FF models use the same parasitics; `views/README.rst` estimates
@@ -276,7 +278,7 @@ and the two models into `views/`, `make integration-figures RUN=...
 COMMIT=...` writes the tables of the integration notes from a sign-off run
 (`GRADE=1100mhz` for the 1.1 GHz grade's), and `make layout-images` draws
 the pictures in `runs/`. CI (`.ci/run` on a clean clone with an empty
-HOME) passed at commit ddb1a40 in 892 s.
+HOME) passed at commit ddb1a40 in 892 s and at commit f0e6240 in 785 s.
 
 ## Tools
 
