@@ -14,6 +14,10 @@ import re
 import struct
 import sys
 import zlib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_layout import read_layout, read_masters
 
 # interface colours by port name, first match wins
 PIN_COLOURS = [
@@ -32,56 +36,31 @@ MACRO = (120, 190, 90)
 KEEPOUT = (220, 40, 40)
 
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    if not sizes:
-        sys.exit("plan_picture: no MACRO SIZE in the LEF files")
-    return sizes
-
-
-def read_def(path, sizes):
-    text = open(path).read()
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    if not units or not die:
-        sys.exit(f"plan_picture: {path} has no UNITS or DIEAREA")
-    dbu = float(units.group(1))
-    width, height = int(die.group(3)) / dbu, int(die.group(4)) / dbu
+def read_def(path, lef_paths):
+    layout = read_layout(path)
+    masters = read_masters(lef_paths)
+    if layout["die"] is None:
+        sys.exit(f"plan_picture: {path} has no DIEAREA")
+    dbu = float(layout["dbu"])
+    x0, y0, x1, y1 = layout["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
 
     cells, macros = [], []
-    components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
-    for entry in components.split(";"):
-        match = re.search(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", entry, re.S)
-        if not match:
-            continue
-        master = match.group(2)
+    for component in layout["components"].values():
+        master = component["master"]
         # fillers and taps fill every row and would hide where the logic sits
-        if master.startswith(("FILLER", "TAPCELL")):
+        if component["x"] is None or master.startswith(("FILLER", "TAPCELL")):
             continue
-        if master not in sizes:
+        if master not in masters:
             sys.exit(f"plan_picture: no size for {master}")
-        x, y = int(match.group(3)) / dbu, int(match.group(4)) / dbu
-        w, h = sizes[master]
-        if match.group(5) in ("E", "W", "FE", "FW"):
+        x, y = component["x"] / dbu, component["y"] / dbu
+        w, h = masters[master]["width"], masters[master]["height"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
             w, h = h, w
         (macros if h > 5.0 else cells).append((x, y, w, h))
 
-    pins = []
-    section = text[text.index("\nPINS "):text.index("\nEND PINS")]
-    for entry in section.split(";"):
-        name = re.search(r"- (\S+) \+ NET", entry)
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
-        if not name or not place or "+ USE POWER" in entry or "+ USE GROUND" in entry:
-            continue
-        pins.append((name.group(1), int(place.group(1)) / dbu, int(place.group(2)) / dbu))
+    pins = [(name, pin["x"] / dbu, pin["y"] / dbu) for name, pin in layout["pins"].items()
+            if not pin["special"] and "x" in pin]
     if not cells or not macros or not pins:
         sys.exit(f"plan_picture: {path} gives {len(cells)} cells, {len(macros)} macros and {len(pins)} pins")
     return width, height, cells, macros, pins
@@ -110,7 +89,7 @@ def main():
     parser.add_argument("--scale", type=float, default=2.5)
     args = parser.parse_args()
 
-    width_um, height_um, cells, macros, pins = read_def(args.def_file, read_sizes(args.lef))
+    width_um, height_um, cells, macros, pins = read_def(args.def_file, args.lef)
     margin = 6
     width = int(width_um * args.scale) + 2 * margin
     height = int(height_um * args.scale) + 2 * margin
