@@ -211,7 +211,10 @@ Open or weak, each with its reason:
   draw can be tallied (windows 24 0, 24 1 and 24 2, a strip of cells 3 um
   wide beside a macro, only by seeds whose window files the tally's reader
   cannot place), and the last draws added one window each, so the drawing
-  was stopped for time. They are listed in `runs/layout_9_drc.rst`.
+  was stopped for time. They are listed in `runs/layout_9_drc.rst`, and
+  the tally (`runs/drc_windows.py --targets`), which fails while any
+  remains, stands in `signoff/pending` as the project's own row
+  `drc-windows`; that row was added after the release runs.
 - The fakeram view is typical only, so every figure on a path through a
   macro is an estimate. The kit's extraction rules hold one corner, so the
   SS and FF models use the same parasitics; `views/README.rst` estimates
