@@ -63,3 +63,9 @@ layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; no
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_18, pdec in make signoff on a clean clone of 400b78e: SIGNOFF PASS, 30 checks, record and lock compared; final GDS SHA-256 bca39a07... as before"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_19, pdec_1100mhz in the same make signoff: SIGNOFF OPEN, 26 checks passed, open only on the listed rows"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_18r, pdec --release on the same build: SIGNOFF PASS, 30 checks"
+layout_9,pdn,"071b24e RTL, strip blockages in the floorplan stage",,,,,,,,,,,,,"failed: PSM-0069, the blockages cut the outer rails off VSS (12 parts); blockages moved after the grid"
+layout_9,route,"071b24e RTL, M6 blocked whole in the north strip",,,,,,,2,,,,,,"2 shorts of north M5 pins (scan_in[4], scan_out[6]) against the M6 blockage; M6 windows under the north pins"
+layout_9,place,"scratch copy of 071b24e with parity taken beside the macro select (not committed)",,,-72.6,-888.4,-8.4,,,,,,,,"bank path +22.9 ps, branch extraction -72.6 ps and start chain -63.7 ps before repair; not taken"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"killed by the out-of-memory killer after bench (full run of pdec while other runs shared the machine); counts for nothing"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"killed by the out-of-memory killer (first record run of pdec_1100mhz); counts for nothing"
+layout_9,drc,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"default draw and 36 seeded draws, 0 violations each; 334 of 372 windows with cells or signal wires reached (runs/layout_9_drc.rst)"
