@@ -6,8 +6,10 @@ run's report.json. The die, whose outline each clipped GDS keeps, is divided int
 report's note gives. Each clipped GDS holds every shape near its window whole, so long wires reach far
 beyond it; the window is the grid square that holds the median centre of the layers' bounding
 boxes that measure 7.5 to 15 um on each side (the vias and lower metals of that square).
-A clipped GDS that gives no such box, two GDS of one draw on one square, or a count that differs
-from the report's note stop the script.
+A window that holds only a strip of cells beside a macro gives no such box; it is placed by the
+boxes under 15 um on each side and over 7.5 um on one, if three quarters of their centres lie in the
+square of their median centre. A clipped GDS that gives neither, two GDS of one draw on one square,
+or a count that differs from the report's note stop the script.
 
 With --changed FILE (a "column row" line for each window that holds a changed shape, as
 scripts/eco_changes.py writes it), it also lists which draw first checked each of those windows, and
@@ -35,25 +37,40 @@ from pathlib import Path
 import klayout.db as db
 
 LOCAL_UM = 15.0
+NARROW_SHARE = 0.75
 
 
 def window_of(path, columns, rows, width, height):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    centres = []
+    boxes = []
     for index in layout.layer_indexes():
         region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if LOCAL_UM / 2 < box.width() < LOCAL_UM and LOCAL_UM / 2 < box.height() < LOCAL_UM:
-            centres.append(box.center())
+        if not region.is_empty():
+            boxes.append(region.bbox().to_dtype(layout.dbu))
+    centres = [box.center() for box in boxes
+               if LOCAL_UM / 2 < box.width() < LOCAL_UM and LOCAL_UM / 2 < box.height() < LOCAL_UM]
+    narrow = False
     if not centres:
-        raise ValueError(f"{path}: no layer's box lies between {LOCAL_UM / 2} and {LOCAL_UM} um on each side")
-    x = statistics.median(centre.x for centre in centres)
-    y = statistics.median(centre.y for centre in centres)
-    return (min(columns - 1, int(x / (width / columns))), min(rows - 1, int(y / (height / rows))))
+        # a window that holds only a strip of cells beside a macro: its layers' boxes are local (under
+        # LOCAL_UM on each side) and span the window one way only; they place it only if the centres of
+        # at least NARROW_SHARE of them lie in the square that their median centre gives
+        centres = [box.center() for box in boxes if box.width() < LOCAL_UM and box.height() < LOCAL_UM
+                   and (box.width() > LOCAL_UM / 2 or box.height() > LOCAL_UM / 2)]
+        narrow = True
+    if not centres:
+        raise ValueError(f"{path}: no layer's box lies between {LOCAL_UM / 2} and {LOCAL_UM} um on each side, "
+                         f"nor under {LOCAL_UM} um on each side and over {LOCAL_UM / 2} um on one")
+    step_x, step_y = width / columns, height / rows
+    square_of = lambda x, y: (min(columns - 1, int(x / step_x)), min(rows - 1, int(y / step_y)))
+    square = square_of(statistics.median(centre.x for centre in centres), statistics.median(centre.y for centre in centres))
+    if narrow:
+        inside = sum(1 for centre in centres if square_of(centre.x, centre.y) == square)
+        if inside < NARROW_SHARE * len(centres):
+            raise ValueError(f"{path}: a narrow window whose {len(centres)} local boxes do not agree on a square "
+                             f"({inside} lie in {square[0]} {square[1]})")
+    return square
 
 
 def die_of(path):
