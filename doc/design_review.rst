@@ -289,7 +289,9 @@ F2   The parity tree behind the bank read select    placement        Unchanged. 
                                                                      bank path rose to +22.9 ps, but the new
                                                                      placement put branch extraction at -72.6 ps,
                                                                      so it was not taken.
-F3   Windows that no DRC draw reaches.              unchecked layout Seeded draws chosen by screening seeds         the layout_9 DRC record    open: 334 of 372 target
-                                                                     1 to 158 on layout_9's GDS: the default                                   windows, 0 violations;
-                                                                     draw and 36 seeds.                                                        38 listed
+F3   Windows that no DRC draw reaches.              unchecked layout Seeded draws chosen by screening 478 seeds     the layout_9 DRC record    closed: 372 of 372
+                                                                     on layout_9's GDS: the default draw and 72                                target windows, 0
+                                                                     seeds. The tally's reader places the three                                violations in 73 draws
+                                                                     windows that hold only a strip of cells
+                                                                     beside a macro.
 ==== ============================================== ================ ============================================== ========================== ========================

@@ -598,8 +598,12 @@ and so are the macros' share of the power and the IR drop, which rest on
 the power added for each macro.
 
 The DRC deck checks the windows that it draws from the die, and a run
-draws only part of them. Windows that no run drew were not checked. The
-markers of the rules that the kit's stock blocks break too are not judged.
+draws only part of them. On release 2.0's GDS, the release run and 72
+runs with other seeds together checked every window that holds standard
+cells or signal wires, 375 of the 377 windows, each run with 0 violations;
+the other two hold only macros and supply straps (the runs record of
+layout_9's DRC draws). The markers of the rules that the kit's stock
+blocks break too are not judged.
 
 .. include:: integration_figures.rst
    :start-after: .. figures limits

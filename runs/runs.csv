@@ -69,3 +69,4 @@ layout_9,place,"scratch copy of 071b24e with parity taken beside the macro selec
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"killed by the out-of-memory killer after bench (full run of pdec while other runs shared the machine); counts for nothing"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"killed by the out-of-memory killer (first record run of pdec_1100mhz); counts for nothing"
 layout_9,drc,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"default draw and 36 seeded draws, 0 violations each; 334 of 372 windows with cells or signal wires reached (runs/layout_9_drc.rst)"
+layout_9,drc,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"36 more seeded draws after the release runs (478 seeds screened; the narrow windows 24 0, 24 1 and 24 2 placed by the tally's reader), 0 violations each; with the default draw and the first 36 seeds, 372 of 372 windows with cells or signal wires reached (runs/layout_9_drc.rst)"

@@ -70,7 +70,7 @@ these runs and from `runs/layout_9.rst`.
 | Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | 0 cells, 0 wires; open in the LEF | as at 1.0 GHz | `make check-layout`, `make check-views` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 95.0% | 96.7%, control 95.0% | open: with two runs of the locked bench failing at 0.909 ns the check has no clean start (listed) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 100%, 99.2% | 100%, 99.2% | open, as above | sign-off `coverage` |
-| DRC windows that hold cells or signal wires | every one checked | 43 of 43 changed windows | 334 of 372 in 37 draws (the default and 36 seeds), 0 violations each; 38 not reached, listed | the same GDS | `runs/layout_9_drc.rst` |
+| DRC windows that hold cells or signal wires | every one checked | 43 of 43 changed windows | 372 of 372 in 73 draws (the default and 72 seeds), 0 violations each | the same GDS | `runs/layout_9_drc.rst` |
 
 The 1.2 column is release 1.2's (signoff_13 and signoff_13r at commit
 e96167a). Slacks are in ps at sign-off unless the row says otherwise.
@@ -153,7 +153,8 @@ pins followed no bit order inside each interface's span.
 ## Status
 
 Release 2.0 is commit 400b78e and its layout_9; later commits change
-only documents, records and the scripts that write their tables. SIGNOFF PASS for `pdec` (the 1.0 GHz grade)
+only documents, records, the scripts that write their tables and the
+project's rows in `signoff/pending`. SIGNOFF PASS for `pdec` (the 1.0 GHz grade)
 from a clean checkout and in the release run on the same build. SIGNOFF
 OPEN for `pdec_1100mhz` (the 1.1 GHz grade): not signed off, open only on
 the locked bench's clock fault below, with every timing, power, layout and
@@ -171,8 +172,14 @@ bus bits swapped and on a copy whose redirect out is off the redirect in's
 heights. The flow's gap to sign-off on the strip above the top row (10.1
 ps on release 1.1) is closed: the north and south strips are blocked, and
 `make grades` times the final layout on sign-off's extraction, 0.7 and 1.6
-ps from sign-off. Nothing stands in `tb/pending`; the locked list allows
-any row in `signoff/pending` while the grade closes.
+ps from sign-off. Sign-off's DRC draws on the release GDS have checked
+every one of the 372 windows that hold standard cells or signal wires
+(the default draw and 72 seeds, 0 violations each; seeds screened by the
+windows that each run writes before its deck starts, `runs/layout_9_drc.rst`).
+The last 36 draws came after the release runs, on the same GDS, and the
+tally (`runs/drc_windows.py --targets`) now exits 0, so the project's row
+`drc-windows` has left `signoff/pending`. Nothing stands in `tb/pending`;
+the locked list allows any row in `signoff/pending` while the grade closes.
 
 Open or weak, each with its reason:
 
@@ -203,18 +210,6 @@ Open or weak, each with its reason:
 - At 1.1 GHz the fill inputs keep +31.0 ps at sign-off, below the 34 ps by
   which the SS model can be optimistic on an input for want of a slow RC
   corner (`views/README.rst`).
-- DRC: sign-off's draws on the release GDS (the default draw and 36
-  seeds chosen by screening seeds 1 to 158 on the windows each run writes
-  before its deck starts, each with 0 violations) reached 334 of the 372
-  windows that hold standard cells or signal wires. 38 were not reached,
-  most in the macro rows; 17 of them were drawn by no screened seed whose
-  draw can be tallied (windows 24 0, 24 1 and 24 2, a strip of cells 3 um
-  wide beside a macro, only by seeds whose window files the tally's reader
-  cannot place), and the last draws added one window each, so the drawing
-  was stopped for time. They are listed in `runs/layout_9_drc.rst`, and
-  the tally (`runs/drc_windows.py --targets`), which fails while any
-  remains, stands in `signoff/pending` as the project's own row
-  `drc-windows`; that row was added after the release runs.
 - The fakeram view is typical only, so every figure on a path through a
   macro is an estimate. The kit's extraction rules hold one corner, so the
   SS and FF models use the same parasitics; `views/README.rst` estimates
