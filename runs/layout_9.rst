@@ -186,6 +186,46 @@ not run on ``pdec_1100mhz``, which is open. Excerpts:
    OPEN  gatesim      20 of 24 items passed, 752 s
    SIGNOFF OPEN pdec_1100mhz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
 
+At the head of main
+-------------------
+
+After the last DRC draws, ``make signoff`` was run again on a clean clone
+of commit 57dbdcb, beside the locked limits, with an empty build folder
+and an empty HOME (1,822 s). Commits after 400b78e change only documents,
+records, the scripts that write their tables and the project's rows in
+``signoff/pending``. The run rebuilt the same GDS (SHA-256 bca39a07...),
+passed the own checks on the routed layout with their bad inputs, and gave:
+
+====================================== =============================================
+Run                                    Verdict
+====================================== =============================================
+``signoff_20``, ``pdec``               SIGNOFF PASS, 30 checks, record and lock
+                                       compared
+``signoff_21``, ``pdec_1100mhz``       SIGNOFF OPEN, 26 checks passed, open on
+                                       ``bench``, ``coverage``, ``mutants`` and
+                                       ``gatesim`` (the listed bench fault)
+``signoff_20r``, ``pdec --release``    SIGNOFF PASS, 30 checks (749 s)
+====================================== =============================================
+
+Setup +71.9 and +17.3 ps, hold +19.6 ps, IR drop 2.13% and 2.33%, and
+power 44.4 and 48.7 mW, as in signoff_18 and signoff_19. Excerpts:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 602 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+   OPEN  gatesim      20 of 24 items passed, 468 s
+           fail synth/test=ahb: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 3402.53 ns: mark_chunk_valid[0] is 1, expected 0, ...
+   SIGNOFF OPEN pdec_1100mhz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
+
+The ``--release`` run on the same build:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 1.2 at its own commit
 -----------------------------
 

@@ -70,3 +70,6 @@ layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; no
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"killed by the out-of-memory killer (first record run of pdec_1100mhz); counts for nothing"
 layout_9,drc,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"default draw and 36 seeded draws, 0 violations each; 334 of 372 windows with cells or signal wires reached (runs/layout_9_drc.rst)"
 layout_9,drc,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),,,,,,,,,,,,,"36 more seeded draws after the release runs (478 seeds screened; the narrow windows 24 0, 24 1 and 24 2 placed by the tally's reader), 0 violations each; with the default draw and the first 36 seeds, 372 of 372 windows with cells or signal wires reached (runs/layout_9_drc.rst)"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_20, pdec in make signoff on a clean clone of 57dbdcb (1,822 s, after the last DRC draws): SIGNOFF PASS, 30 checks, record and lock compared; final GDS SHA-256 bca39a07... as before"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_21, pdec_1100mhz in the same make signoff: SIGNOFF OPEN, 26 checks passed, open only on the listed rows"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_20r, pdec --release on the same build: SIGNOFF PASS, 30 checks"

@@ -155,8 +155,12 @@ pins followed no bit order inside each interface's span.
 Release 2.0 is commit 400b78e and its layout_9; later commits change
 only documents, records, the scripts that write their tables and the
 project's rows in `signoff/pending`. SIGNOFF PASS for `pdec` (the 1.0 GHz grade)
-from a clean checkout and in the release run on the same build. SIGNOFF
-OPEN for `pdec_1100mhz` (the 1.1 GHz grade): not signed off, open only on
+from a clean checkout and in the release run on the same build, at
+400b78e (signoff_18, signoff_18r) and again at 57dbdcb, after the last DRC
+draws (signoff_20, signoff_20r; the same GDS and figures,
+`runs/layout_9.rst`). SIGNOFF
+OPEN for `pdec_1100mhz` (the 1.1 GHz grade; signoff_19, and signoff_21 at
+57dbdcb): not signed off, open only on
 the locked bench's clock fault below, with every timing, power, layout and
 deck check passed.
 
@@ -276,7 +280,8 @@ and the two models into `views/`, `make integration-figures RUN=...
 COMMIT=...` writes the tables of the integration notes from a sign-off run
 (`GRADE=1100mhz` for the 1.1 GHz grade's), and `make layout-images` draws
 the pictures in `runs/`. CI (`.ci/run` on a clean clone with an empty
-HOME) passed at commit ddb1a40 in 892 s and at commit f0e6240 in 785 s.
+HOME) passed at commit ddb1a40 in 892 s, at commit f0e6240 in 785 s and
+at commit 0981146 in 673 s.
 
 ## Tools
 
