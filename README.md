@@ -44,7 +44,10 @@ SIGNOFF PASS (30 checks, `signoff_18r`); it was not run on the open
 grade. The record
 (`runs/signoff.csv`) was written before them by `--record` runs on the
 same layout (`signoff_16`, `signoff_17`). The 2.0 figures below come from
-these runs and from `runs/layout_9.rst`.
+these runs and from `runs/layout_9.rst`; `make signoff` at commit 57dbdcb
+gave the same figures (`signoff_20`, `signoff_21`, `signoff_20r`). The DRC
+row comes from the default draw and 72 seeded draws on the same GDS, the
+last 36 drawn after the release runs (`runs/layout_9_drc.rst`).
 
 | Item | Target | 1.2 (eco1) | 2.0 at 1.0 GHz | 2.0 at 1.1 GHz | Run |
 |---|---|---|---|---|---|
