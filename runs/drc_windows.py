@@ -73,6 +73,11 @@ def window_of(path, columns, rows, width, height):
     return square
 
 
+def grid_of(width, height):
+    """columns and rows of the 10 um windows over a die of width x height um"""
+    return math.ceil(width / 10.0), math.ceil(height / 10.0)
+
+
 def die_of(path):
     """the die's size, from the outline that each clipped GDS keeps whole"""
     layout = db.Layout()
@@ -143,7 +148,7 @@ def main():
         if not gds:
             sys.exit(f"{folder}: no window GDS")
         width, height = die_of(gds[0])
-        columns, rows = math.ceil(width / 10.0), math.ceil(height / 10.0)
+        columns, rows = grid_of(width, height)
         notes = report["checks"]["drc"]["notes"]
         counts = [re.search(r"ran on (\d+) of the die's (\d+) windows", note) for note in notes]
         counts = [match for match in counts if match]

@@ -20,7 +20,7 @@ def main():
     source, scratch = sys.argv[1], Path(sys.argv[2])
     scratch.mkdir(parents=True, exist_ok=True)
     width, height = drc_windows.die_of(source)
-    columns, rows = -(-int(width * 1000) // 10000), -(-int(height * 1000) // 10000)
+    columns, rows = drc_windows.grid_of(width, height)
     layout = db.Layout()
     layout.read(source)
     top = layout.top_cell()
