@@ -58,7 +58,7 @@
       "tests/cases/fill_marks.hex"
     ],
     "seconds": 30,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
       "+test=refill",

@@ -273,12 +273,12 @@ H3   Two mutants survive (the enable                weak bench       None in the
      synchronizer's first-stage reset, the fabric                    with the loose enable window of the bench's                               control 19 of 20 at
      tag toggle), and the bench's enable window is                   model.                                                                    1.0 GHz
      six cycles where the interface gives five.
-H4   The locked bench's clock runs at 0.910 ns      fails the bench  None in the locked bench: the fault is listed  sign-off ``bench``,        open, listed in
-     when given 0.909 ns, because its half-cycle    at 1.1 GHz       in the bench's notes, the README and           ``coverage``, ``mutants``, ``signoff/pending``; all
-     delays are rounded to 1 ps, while its model                     ``signoff/pending``.                           ``gatesim`` at 1.1 GHz     16 runs pass at 0.910 ns
-     times edges at 0.909 ns. About 3,700 cycles
-     in, a ``CTRL`` change is expected at the
-     wrong edges, and two runs fail.
+H4   The locked bench's clock ran at 0.910 ns when  fails the bench  The bench is unchanged. Both design files give sign-off ``bench``,        closed: clock 0.909000
+     given 0.909 ns, because its half-cycle delays  at 1.1 GHz       it the time precision of 1 fs (the bench's     ``coverage``, ``mutants``, ns in every run; 12 of
+     were rounded to the 1 ps precision, while its                   ``timescale`` key), with which its clock runs  ``gatesim`` at 1.1 GHz     12 runs pass at both
+     model times edges at 0.909 ns. About 3,700                      at 0.909 ns; the fault is described in the                                grades
+     cycles in, a ``CTRL`` change was expected at                    bench's notes.
+     the wrong edges, and two runs failed.
 F1   Flow against sign-off on release 1.1 lost      margin lost      North and south strips blocked (G3). On        the layout_9 record        closed at 1.1 GHz (2.7
      10 ps on one M6 net in the strip above the                      layout_9 no signal wire runs in them but                                  ps); 3.9 ps at 1.0 GHz
      top row.                                                        stubs of up to 1.5 um at the north pins.                                  on a port path, listed

@@ -629,16 +629,14 @@ block's worst setup slack, +71.9 ps at SS, is above the estimate. At
 34 ps estimated for the inputs, so the 1.1 GHz grade has no setup margin
 shown against a slow RC corner.
 
-The locked testbench cannot run the 1.1 GHz grade at its exact period.
-Each half cycle of its clock is built from delays that its 1 ps precision
-rounds, so at 0.909 ns the clock runs at 0.910 ns while its model times
-core edges at 0.909 ns. Late in a run a change of ``CTRL`` is then expected
-at the wrong edges, and the runs ``test=ahb`` and ``test=random +seed=1``
-fail (at edges 3,732, 3,733 and 3,778). The testbench, coverage, mutant and
-gate-level simulation checks of the 1.1 GHz run fail with them and are
-listed as known misses of that configuration. The RTL and the netlists are
-the same at both grades, and the 1.0 GHz run passed all four checks. The
-testbench is locked for this release, so the fault is listed and not worked
-round (Testbench, Known limits).
+The locked testbench builds each half cycle of its clock from delays that
+the simulation's time precision rounds. At a precision of 1 ps its clock
+ran at 0.910 ns when given 0.909 ns, while its model times core edges at
+0.909 ns, and two of its runs failed at the 1.1 GHz grade. The design
+files now give the testbench a precision of 1 fs, with which its clock
+runs at 0.909 ns and every run passes at both grades, on the RTL and on
+both netlists; the testbench itself is unchanged (Testbench, Known
+limits). A core-level testbench that drives the block at 1.1 GHz needs the
+same care with its own half cycle of 454.5 ps.
 
 .. include:: integration_pins.rst
