@@ -238,17 +238,18 @@ and showed four (G1 to G4). Three findings of the review of release 1.2
 carry over (H1 to H3), and rows F1 to F3 of that review are brought up to
 date. The results are those of the full sign-off runs on layout_9
 (``signoff_14`` at 1.0 GHz and ``signoff_15`` at 1.1 GHz in the run
-records) and of the layout_9 record.
+records) and of the layout_9 record. Row H4, the locked bench's clock at
+1.1 GHz, came from those runs; the results of G1, H3 and H4 are those of
+the release runs at commit 00d1d19 (``signoff_23`` and ``signoff_24``).
 
 ==== ============================================== ================ ============================================== ========================== ========================
 Id   Failing case                                   Severity         Fix                                            Covered by                 Result
 ==== ============================================== ================ ============================================== ========================== ========================
-G1   A fill stage added by retiming moves           blocks the bench The fill stays at exactly 8 cycles. No RTL     the locked bench on the    pass at 1.0 GHz: bench
-     ``fill_done`` to edge 9, while the locked                       change was needed for timing (layout_9         RTL and both netlists      16 of 16, gatesim 24 of
-     bench (``FILL_LATENCY`` = 8) and the                            record), so no stage moved.                                               24; 8 cycles in every
-     interface require 8.                                                                                                                      run at 1.1 GHz, where two
-                                                                                                                                               runs fail on the bench's
-                                                                                                                                               clock (H4)
+G1   A fill stage added by retiming moves           blocks the bench The fill stays at exactly 8 cycles. No RTL     the locked bench on the    pass at both grades:
+     ``fill_done`` to edge 9, while the locked                       change was needed for timing (layout_9         RTL and both netlists      bench 16 of 16, gatesim
+     bench (``FILL_LATENCY`` = 8) and the                            record), so no stage moved.                                               24 of 24, 8 cycles in
+     interface require 8.                                                                                                                      every run (signoff_23,
+                                                                                                                                               signoff_24)
 G2   Budgets rounded in the plan (345 and 409 ps)   fails ``sdc``,   Every ``clk`` port's ``-max`` is its share of  sign-off ``sdc`` and       pass at both grades:
      fall below the locked shares (345.42 and       or costs 50 ps   the mode's period, computed in the             ``slack``                  ``sdc`` 21 of 21,
      409.05 ps) on 119 ports, and the fixed 550 ps                   constraints from ``CLK_PERIOD``; no figure is                             ``slack`` 36 of 36
@@ -270,14 +271,14 @@ H1   The bench's ``scan_window_bytes`` is inferred  weak bench       None in the
 H2   The own DRC check's M4.S.5 markers belong to   record           The row leaves ``signoff/pending`` with the    README, release 1.2        closed for release 2.0
      release 1.2's reroute.                                          ECO; the README keeps it under release 1.2.
 H3   Two mutants survive (the enable                weak bench       None in the locked bench; both stay listed,    sign-off ``mutants``       open, listed: 29 of 30,
-     synchronizer's first-stage reset, the fabric                    with the loose enable window of the bench's                               control 19 of 20 at
-     tag toggle), and the bench's enable window is                   model.                                                                    1.0 GHz
+     synchronizer's first-stage reset, the fabric                    with the loose enable window of the bench's                               control 19 of 20 at both
+     tag toggle), and the bench's enable window is                   model.                                                                    grades
      six cycles where the interface gives five.
 H4   The locked bench's clock ran at 0.910 ns when  fails the bench  The bench is unchanged. Both design files give sign-off ``bench``,        closed: clock 0.909000
      given 0.909 ns, because its half-cycle delays  at 1.1 GHz       it the time precision of 1 fs (the bench's     ``coverage``, ``mutants``, ns in every run; 12 of
      were rounded to the 1 ps precision, while its                   ``timescale`` key), with which its clock runs  ``gatesim`` at 1.1 GHz     12 runs pass at both
-     model times edges at 0.909 ns. About 3,700                      at 0.909 ns; the fault is described in the                                grades
-     cycles in, a ``CTRL`` change was expected at                    bench's notes.
+     model times edges at 0.909 ns. About 3,700                      at 0.909 ns; the fault is described in the                                grades (signoff_23,
+     cycles in, a ``CTRL`` change was expected at                    bench's notes.                                                            signoff_24)
      the wrong edges, and two runs failed.
 F1   Flow against sign-off on release 1.1 lost      margin lost      North and south strips blocked (G3). On        the layout_9 record        closed at 1.1 GHz (2.7
      10 ps on one M6 net in the strip above the                      layout_9 no signal wire runs in them but                                  ps); 3.9 ps at 1.0 GHz

@@ -74,12 +74,8 @@ items counts as failed), or when one of them is a check that the tables read.
    :start-after: .. figures run
    :end-before: .. figures end
 
-Both runs come from ``make signoff`` on a clean checkout. The 1.0 GHz grade
-gave SIGNOFF PASS. The 1.1 GHz grade gave SIGNOFF OPEN: its testbench,
-coverage, mutant and gate-level simulation checks fail on a fault of the
-locked testbench at 0.909 ns, which stands in the list of open items
-(Known limits). No table reads these checks, and every other check that
-applied passed.
+Both runs come from ``make signoff`` on a clean checkout of commit
+00d1d19, and both grades gave SIGNOFF PASS, with 30 checks each.
 
 Outline and pins
 ----------------
