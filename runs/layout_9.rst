@@ -226,6 +226,60 @@ The ``--release`` run on the same build:
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Both grades at the bench's precision of 1 fs
+--------------------------------------------
+
+Commit 00d1d19 gives the locked bench the time precision of 1 fs in both
+design files (the bench's ``timescale`` key, ``1ns/1fs`` instead of
+``1ns/1ps``) and removes the four pending rows of the bench fault; the
+bench, RTL, constraints and flow are unchanged. On the working build of
+the same layout, ``signoff run signoff/pdec_1100mhz.toml`` gave SIGNOFF
+PASS (30 checks, record and lock compared, ``signoff_22``), and
+``--release`` on it SIGNOFF PASS (30 checks, ``signoff_22r``). Sign-off's
+bench log then reads ``SIGNOFF clock clk 0.909000`` in each of the 12
+runs, where it read ``0.910000`` at 1 ps.
+
+``make signoff`` on a clean clone of commit 00d1d19, beside the locked
+limits, with an empty build folder and an empty HOME, took 1,810 s. It
+rebuilt the same GDS (SHA-256 bca39a07...), passed the own checks on the
+routed layout with their bad inputs, and gave:
+
+====================================== =============================================
+Run                                    Verdict
+====================================== =============================================
+``signoff_23``, ``pdec``               SIGNOFF PASS, 30 checks, record and lock
+                                       compared
+``signoff_24``, ``pdec_1100mhz``       SIGNOFF PASS, 30 checks, record and lock
+                                       compared
+``signoff_23r``, ``pdec --release``    SIGNOFF PASS, 30 checks (706 s)
+``signoff_24r``, ``pdec_1100mhz``      ``--release``: SIGNOFF PASS, 30 checks (769 s)
+====================================== =============================================
+
+Setup +71.9 and +17.3 ps, hold +19.6 ps, IR drop 2.13% and 2.33%, and
+power 44.4 and 48.7 mW (44.397 and 48.659 mW), as in signoff_20 and
+signoff_21. At both grades the bench passed 16 of 16 items, gate-level
+simulation 24 of 24 (12 runs on each netlist, from three random starts
+and from all ones), coverage 100% of lines and 99.2% of branches, and
+mutants 29 of 30 and 19 of 20 in control, with the two listed survivors.
+Excerpts:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 143 s
+   PASS  gatesim      24 of 24 items passed, 490 s
+   PASS  mutants      2 of 2 items passed, 619 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pdec_1100mhz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``--release`` runs on the same build:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pdec: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS pdec_1100mhz: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Release 1.2 at its own commit
 -----------------------------
 

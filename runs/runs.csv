@@ -73,3 +73,9 @@ layout_9,drc,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north 
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_20, pdec in make signoff on a clean clone of 57dbdcb (1,822 s, after the last DRC draws): SIGNOFF PASS, 30 checks, record and lock compared; final GDS SHA-256 bca39a07... as before"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_21, pdec_1100mhz in the same make signoff: SIGNOFF OPEN, 26 checks passed, open only on the listed rows"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_20r, pdec --release on the same build: SIGNOFF PASS, 30 checks"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_22, pdec_1100mhz on the working build with the bench's time precision at 1 fs (commit 00d1d19): SIGNOFF PASS, 30 checks, record and lock compared; the bench's clock reads 0.909000 ns"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_22r, pdec_1100mhz --release on the same build: SIGNOFF PASS, 30 checks"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_23, pdec in make signoff on a clean clone of 00d1d19 (1,810 s): SIGNOFF PASS, 30 checks, record and lock compared; final GDS SHA-256 bca39a07... as before"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_24, pdec_1100mhz in the same make signoff: SIGNOFF PASS, 30 checks, record and lock compared"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_23r, pdec --release on the same build: SIGNOFF PASS, 30 checks"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_24r, pdec_1100mhz --release on the same build: SIGNOFF PASS, 30 checks"

@@ -32,22 +32,23 @@ specification's limits (`signoff/pdec.toml`) and at 1.1 GHz under the
 grade's limits (`signoff/pdec_1100mhz.toml`). Its RTL is release 1.2's
 function register for register, with `CTRL.marks_off` now in `rtl/`. Every
 latency, pin, the outline, the keep-out, the supply pins and the grid are
-those of release 1.2. `make signoff` on a clean clone of commit 400b78e,
-beside the locked limits with an empty build folder and an empty HOME,
-built the layout (final GDS SHA-256 bca39a07..., the same as two earlier
-builds of the flow) and gave SIGNOFF PASS for `pdec` (30 checks, record
-and lock compared, `signoff_18`) and SIGNOFF OPEN for `pdec_1100mhz` (26
-checks passed, record and lock compared, `signoff_19`). The 1.1 GHz
-grade is open only on the rows of `signoff/pending`, which list one fault
-of the locked bench at 0.909 ns (Status). `signoff run signoff/pdec.toml --release` on the same build gave
-SIGNOFF PASS (30 checks, `signoff_18r`); it was not run on the open
-grade. The record
-(`runs/signoff.csv`) was written before them by `--record` runs on the
-same layout (`signoff_16`, `signoff_17`). The 2.0 figures below come from
-these runs and from `runs/layout_9.rst`; `make signoff` at commit 57dbdcb
-gave the same figures (`signoff_20`, `signoff_21`, `signoff_20r`). The DRC
-row comes from the default draw and 72 seeded draws on the same GDS, the
-last 36 drawn after the release runs (`runs/layout_9_drc.rst`).
+those of release 1.2. Release 2.0 is commit 00d1d19: the layout_9 of
+commit 400b78e, rebuilt to the same GDS, with the bench's time precision
+at 1 fs in both design files, which lets the locked bench run the 1.1 GHz
+grade at its own period (Status). `make signoff` on a clean clone of
+commit 00d1d19, beside the locked limits with an empty build folder and an
+empty HOME, built the layout (final GDS SHA-256 bca39a07..., as at
+400b78e) and gave SIGNOFF PASS for `pdec` (30 checks, record and lock
+compared, `signoff_23`) and for `pdec_1100mhz` (30 checks, record and lock
+compared, `signoff_24`); `--release` on each configuration on the same
+build gave SIGNOFF PASS (30 checks each, `signoff_23r`, `signoff_24r`).
+The record (`runs/signoff.csv`) was written by `--record` runs on the same
+layout (`signoff_16`, `signoff_17`), and both grades' figures lie within
+it. The 2.0 figures below come from these runs and from
+`runs/layout_9.rst`; the earlier runs at 400b78e and 57dbdcb gave the same
+timing, IR and power figures, with the 1.1 GHz grade then open on the
+bench. The DRC row comes from the default draw and 72 seeded draws on the
+same GDS (`runs/layout_9_drc.rst`).
 
 | Item | Target | 1.2 (eco1) | 2.0 at 1.0 GHz | 2.0 at 1.1 GHz | Run |
 |---|---|---|---|---|---|
@@ -71,8 +72,8 @@ last 36 drawn after the release runs (`runs/layout_9_drc.rst`).
 | Total wire length | reported | 663,366 um | 651,143 um | as at 1.0 GHz | sign-off `routing` |
 | Bus stations against the plan | within 10 um | worst 4.5 um | worst 4.5 um | as at 1.0 GHz | `make check-stations` |
 | Keep-out | no cell, M1 to M3 free | 0 cells, 0 wires | 0 cells, 0 wires; open in the LEF | as at 1.0 GHz | `make check-layout`, `make check-views` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 95.0% | 96.7%, control 95.0% | open: with two runs of the locked bench failing at 0.909 ns the check has no clean start (listed) | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 100%, 99.2% | 100%, 99.2% | open, as above | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, control 95.0% | 96.7%, control 95.0% | 96.7%, control 95.0% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | 100%, 99.2% | 100%, 99.2% | sign-off `coverage` |
 | DRC windows that hold cells or signal wires | every one checked | 43 of 43 changed windows | 372 of 372 in 73 draws (the default and 72 seeds), 0 violations each | the same GDS | `runs/layout_9_drc.rst` |
 
 The 1.2 column is release 1.2's (signoff_13 and signoff_13r at commit
@@ -155,23 +156,19 @@ pins followed no bit order inside each interface's span.
 
 ## Status
 
-Release 2.0 is commit 400b78e and its layout_9; later commits change
-only documents, records, the scripts that write their tables and the
-project's rows in `signoff/pending`. SIGNOFF PASS for `pdec` (the 1.0 GHz grade)
-from a clean checkout and in the release run on the same build, at
-400b78e (signoff_18, signoff_18r) and again at 57dbdcb, after the last DRC
-draws (signoff_20, signoff_20r; the same GDS and figures,
-`runs/layout_9.rst`). SIGNOFF
-OPEN for `pdec_1100mhz` (the 1.1 GHz grade; signoff_19, and signoff_21 at
-57dbdcb): not signed off, open only on
-the locked bench's clock fault below, with every timing, power, layout and
-deck check passed.
+Release 2.0 is commit 00d1d19, with the layout_9 of commit 400b78e; later
+commits change only documents and records. SIGNOFF PASS for `pdec` (the
+1.0 GHz grade) and for `pdec_1100mhz` (the 1.1 GHz grade) from a clean
+checkout of 00d1d19, and in the release runs on the same build
+(signoff_23, signoff_24, signoff_23r, signoff_24r; `runs/layout_9.rst`).
+Nothing stands in `signoff/pending` or `tb/pending`.
 
-Closed: every target of the 1.0 GHz grade in the table, and at 1.1 GHz
-every target that sign-off times or measures (setup, hold, the port
-budgets as shares of the period, clock skew, IR drop at 1.65 mW a macro,
-the latencies and throughput goals, the frozen outline). The pins are
-release 1.1's byte for byte in the abstract (`make check-pins`, which fails
+Closed: every target in the table at both grades: at 1.1 GHz setup,
+hold, the port budgets as shares of the period, clock skew, IR drop at
+1.65 mW a macro, the latencies and throughput goals, the frozen outline,
+and the bench, coverage, mutant and gate-level checks, which the locked
+bench passes at 0.909 ns with the bench's time precision at 1 fs (below).
+The pins are release 1.1's byte for byte in the abstract (`make check-pins`, which fails
 on a copy with one pin moved one slot). The pin plan stands in the
 specification (Floorplan, Pin plan); the floorplan check holds the layout
 and the specification's table to it, and fails in CI on a copy with two
@@ -183,24 +180,23 @@ ps from sign-off. Sign-off's DRC draws on the release GDS have checked
 every one of the 372 windows that hold standard cells or signal wires
 (the default draw and 72 seeds, 0 violations each; seeds screened by the
 windows that each run writes before its deck starts, `runs/layout_9_drc.rst`).
-The last 36 draws came after the release runs, on the same GDS, and the
+The last 36 draws came after the runs at 400b78e, on the same GDS, and the
 tally (`runs/drc_windows.py --targets`) now exits 0, so the project's row
-`drc-windows` has left `signoff/pending`. Nothing stands in `tb/pending`;
-the locked list allows any row in `signoff/pending` while the grade closes.
+`drc-windows` has left `signoff/pending`.
 
 Open or weak, each with its reason:
 
-- The locked bench fails two runs at the 1.1 GHz grade. Its clock runs at
-  0.910 ns when given 0.909 ns, because each half cycle is built from
-  delays that its 1 ps precision rounds, while its model times core edges
-  at 0.909 ns. About 3,700 cycles in, a `CTRL` change is expected at the
-  wrong edges, and `test=ahb` and `test=random +seed=1` fail (a fetch shows
-  `mark_chunk_valid` 1 where the model wants 0). With the same RTL and a
-  scratch design file at 0.910 ns all 16 runs passed. The bench is locked,
-  so the fault is listed in `tb/README.rst` and in `signoff/pending`
-  (`pdec_1100mhz:bench`, and `coverage`, `mutants` and `gatesim`, which
-  repeat those runs) and is not worked round. At 1.0 GHz all 16 runs pass
-  on the RTL and both netlists.
+- The locked bench builds each half cycle of its clock from delays that
+  the simulation's time precision rounds. At the precision of 1 ps that
+  the design files first gave, its clock ran at 0.910 ns when given
+  0.909 ns while its model timed core edges at 0.909 ns, and `test=ahb`
+  and `test=random +seed=1` failed about 3,700 cycles in (signoff_19,
+  signoff_21). Both design files now give the bench 1 fs (its `timescale`
+  key, `1ns/1fs`), with which sign-off's bench log reads a clock of
+  0.909000 ns and all 12 runs pass at both grades, on the RTL and on both
+  netlists. The bench is unchanged; that its own `1ns/1ps` line does not
+  round its delays under that precision was seen in sign-off's simulator
+  only (`tb/README.rst`, Known limits).
 - On its own extraction the flow reads setup 2.7 ps (1.1 GHz) and 3.9 ps
   (1.0 GHz) away from sign-off. The router's extractor reads 1 to 4% more
   capacitance per um than sign-off's on every layer, but up to 8% less on
