@@ -280,7 +280,8 @@ COMMIT=...` writes the tables of the integration notes from a sign-off run
 (`GRADE=1100mhz` for the 1.1 GHz grade's), and `make layout-images` draws
 the pictures in `runs/`. CI (`.ci/run` on a clean clone with an empty
 HOME) passed at commit ddb1a40 in 892 s, at commit f0e6240 in 785 s, at
-commit 0981146 in 673 s and at commit a826c67 in 709 s.
+commit 0981146 in 673 s, at commit a826c67 in 709 s and at commit 5537ad4
+(both design files at the bench precision of 1 fs) in 558 s.
 
 ## Tools
 
