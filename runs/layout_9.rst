@@ -280,6 +280,13 @@ The ``--release`` runs on the same build:
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS pdec_1100mhz: 30 passed; not applicable: frozen, antenna, levels, faults
 
+After the record commits, ``make signoff`` on a clean clone of commit
+056f2a1, in the same way, took 1,579 s, rebuilt the same GDS and gave
+SIGNOFF PASS for ``pdec`` (``signoff_25``) and ``pdec_1100mhz``
+(``signoff_26``), 30 checks each, with the same setup slack and power
+(+71.9 and +17.3 ps; 44.397 and 48.659 mW). ``--release`` was not run
+again at that commit.
+
 Release 1.2 at its own commit
 -----------------------------
 

@@ -79,3 +79,5 @@ layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; no
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_24, pdec_1100mhz in the same make signoff: SIGNOFF PASS, 30 checks, record and lock compared"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_23r, pdec --release on the same build: SIGNOFF PASS, 30 checks"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_24r, pdec_1100mhz --release on the same build: SIGNOFF PASS, 30 checks"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_25, pdec in make signoff on a clean clone of 056f2a1 (1,579 s): SIGNOFF PASS, 30 checks, record and lock compared; the same GDS"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_26, pdec_1100mhz in the same make signoff: SIGNOFF PASS, 30 checks, record and lock compared"

@@ -161,6 +161,9 @@ commits change only documents and records. SIGNOFF PASS for `pdec` (the
 1.0 GHz grade) and for `pdec_1100mhz` (the 1.1 GHz grade) from a clean
 checkout of 00d1d19, and in the release runs on the same build
 (signoff_23, signoff_24, signoff_23r, signoff_24r; `runs/layout_9.rst`).
+`make signoff` on a clean clone of commit 056f2a1, after the record
+commits, gave SIGNOFF PASS for both again (signoff_25, signoff_26; the
+same GDS and figures).
 Nothing stands in `signoff/pending` or `tb/pending`.
 
 Closed: every target in the table at both grades: at 1.1 GHz setup,
