@@ -131,7 +131,8 @@ this build) passed 29 checks and failed only ``record``, since
 0.910 ns when given 0.909 ns, while its model times edges at 0.909 ns, so
 about 3,700 cycles in a ``CTRL`` change is expected at the wrong edges and
 the runs ``test=ahb`` and ``test=random +seed=1`` fail. With the same RTL
-and a scratch design file at 0.910 ns, all 16 runs passed. The fault is
+and a scratch design file at 0.910 ns, the bench check passed all 16
+items, its 12 runs among them. The fault is
 listed in the bench's notes and in ``signoff/pending``, and is not worked
 round.
 
@@ -186,8 +187,8 @@ not run on ``pdec_1100mhz``, which is open. Excerpts:
    OPEN  gatesim      20 of 24 items passed, 752 s
    SIGNOFF OPEN pdec_1100mhz (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, levels, faults
 
-At the head of main
--------------------
+At commit 57dbdcb
+-----------------
 
 After the last DRC draws, ``make signoff`` was run again on a clean clone
 of commit 57dbdcb, beside the locked limits, with an empty build folder
@@ -238,6 +239,13 @@ PASS (30 checks, record and lock compared, ``signoff_22``), and
 ``--release`` on it SIGNOFF PASS (30 checks, ``signoff_22r``). Sign-off's
 bench log then reads ``SIGNOFF clock clk 0.909000`` in each of the 12
 runs, where it read ``0.910000`` at 1 ps.
+Before them, two partial runs on the sources decided the change:
+``--only design,bench`` of ``pdec_1100mhz`` at 1 fs passed all 12 runs
+and failed only on the pending row ``pdec_1100mhz:bench``, which then
+listed nothing that failed; with the rows removed, ``--only
+lock,design,bench,coverage,mutants`` passed all five checks for
+``pdec_1100mhz`` and for ``pdec`` (mutants 29 of 30 and 19 of 20 in
+control, the same two survivors).
 
 ``make signoff`` on a clean clone of commit 00d1d19, beside the locked
 limits, with an empty build folder and an empty HOME, took 1,810 s. It
