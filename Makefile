@@ -206,21 +206,40 @@ check-views-bad: $(BUILD)/views/pdec.lef $(BUILD)/views/pdec_ss.lib
 	! cmp -s $(BUILD)/views/pdec_ss.lib $(BUILD)/views_bad/through.lib
 	$(call views_must_fail,--lib $(BUILD)/views_bad/through.lib,^FAIL  .*no combinational arc from an input,through)
 
-# every pin of the abstract in release 1.1's slot, its PIN section equal byte for byte
-PIN_REFERENCE := views/release_1.1_pins.txt
-.PHONY: check-pins check-pins-bad
-check-pins: $(BUILD)/views/pdec.lef
-	python3 scripts/check_pins.py check --lef $< --reference $(PIN_REFERENCE)
+# every signal pin of the abstract PIN_LEF in its slot of the specification's pin plan, on its edge and layer
+PIN_LEF ?= $(BUILD)/views/pdec.lef
+PIN_CHECK = python3 scripts/check_pins.py check --spec doc/spec.rst --pin-plan flow/pin_plan.csv
+.PHONY: check-pins check-pins-bad check-pins-committed check-pins-committed-bad
+
+define pins_check
+	$(PIN_CHECK) --lef $(PIN_LEF)
+endef
 
 # the same check on a copy of the abstract with fill_valid one slot further north must fail on that pin alone
-check-pins-bad: $(BUILD)/views/pdec.lef
+define pins_must_fail
 	mkdir -p $(BUILD)/views_bad
-	python3 tests/pins_bad_moved.py $< $(BUILD)/views_bad/moved_pin.lef fill_valid
-	python3 scripts/check_pins.py check --lef $(BUILD)/views_bad/moved_pin.lef --reference $(PIN_REFERENCE) > $(BUILD)/views_bad/moved_pin.txt; \
-	  status=$$?; cat $(BUILD)/views_bad/moved_pin.txt; \
-	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(BUILD)/views_bad/moved_pin.txt)" -eq 1 ] && grep -q '^FAIL  pin fill_valid differs' $(BUILD)/views_bad/moved_pin.txt; \
-	  then echo 'check-pins-bad: the check failed on the moved pin as it must'; \
-	  else echo 'check-pins-bad: the check did not catch the moved pin alone'; exit 1; fi
+	python3 tests/pins_bad_moved.py $(PIN_LEF) $(BUILD)/views_bad/$@.lef fill_valid
+	$(PIN_CHECK) --lef $(BUILD)/views_bad/$@.lef > $(BUILD)/views_bad/$@.txt; \
+	  status=$$?; cat $(BUILD)/views_bad/$@.txt; \
+	  if [ $$status -eq 1 ] && [ "$$(grep -c '^FAIL' $(BUILD)/views_bad/$@.txt)" -eq 1 ] && grep -q '^FAIL  pin fill_valid differs' $(BUILD)/views_bad/$@.txt; \
+	  then echo '$@: the check failed on the moved pin as it must'; \
+	  else echo '$@: the check did not catch the moved pin alone'; exit 1; fi
+endef
+
+check-pins: $(PIN_LEF) doc/spec.rst flow/pin_plan.csv
+	$(pins_check)
+
+check-pins-bad: $(PIN_LEF) doc/spec.rst flow/pin_plan.csv
+	$(pins_must_fail)
+
+# CI has no routed layout, so it holds the committed abstract
+check-pins-committed check-pins-committed-bad: override PIN_LEF := views/pdec.lef
+
+check-pins-committed: views/pdec.lef doc/spec.rst flow/pin_plan.csv
+	$(pins_check)
+
+check-pins-committed-bad: views/pdec.lef doc/spec.rst flow/pin_plan.csv
+	$(pins_must_fail)
 
 # the committed abstract and timing views, copied from the build for the integration
 VIEWS_COMMITTED := views
@@ -267,7 +286,8 @@ define floorplan_must_fail
 endef
 
 # the same check must fail on a macro moved into the keep-out, on a chain input of the wrong polarity, on two bits
-# of a bus that trade places, and on two bits of the redirect out that trade places, out of line with the redirect in
+# of a bus that trade places, on two bits of the redirect out that trade places, out of line with the redirect in,
+# and on release 2.0's die, over the ceiling
 check-floorplan-bad: $(BUILD)/4_place.def
 	python3 tests/floorplan_bad_macro.py $(BUILD)/4_place.def $(BUILD)/floorplan.json $(BUILD)/bad_macro.def
 	$(call floorplan_must_fail,$(BUILD)/bad_macro.def,FAIL  no instance in the keep-out,the macro in the keep-out)
@@ -277,6 +297,9 @@ check-floorplan-bad: $(BUILD)/4_place.def
 	$(call floorplan_must_fail,$(BUILD)/bad_bus_order.def,FAIL  bus fill_data (256 bits) ascends,the two fill_data bits out of order)
 	python3 tests/floorplan_bad_pins.py $(BUILD)/4_place.def $(BUILD)/bad_feedthrough.def redir_out_addr 6 7
 	$(call floorplan_must_fail,$(BUILD)/bad_feedthrough.def,FAIL  feedthrough redir_in_addr to redir_out_addr,the redirect out bits off the redirect in heights)
+	sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 280044 126360 ) ;/' $(BUILD)/4_place.def > $(BUILD)/bad_outline.def
+	! cmp -s $(BUILD)/4_place.def $(BUILD)/bad_outline.def
+	$(call floorplan_must_fail,$(BUILD)/bad_outline.def,FAIL  die 280.044 x 126.360 um,the die of release 2.0)
 
 # pictures of the placement, drawn from the DEF
 images: $(BUILD)/4_place.def
@@ -366,7 +389,8 @@ signoff-early: $(BUILD)/4_place.def
 	signoff run signoff/pdec_1100mhz.toml --early $(BUILD)/4_place.def --out $(BUILD)/signoff-early-1100mhz
 
 ci: model-test check-designs unit bench flow-ci check-floorplan-bad check-stations check-stations-bad check-layout check-layout-bad \
-  check-scan check-scan-bad check-reset check-reset-bad check-reset-ports check-reset-ports-bad signoff-early
+  check-scan check-scan-bad check-reset check-reset-bad check-reset-ports check-reset-ports-bad signoff-early \
+  check-pins-committed check-pins-committed-bad
 
 # bus stations, layout targets and scan shift, on the placed layout or with LAYOUT_STAGE=routed on the final one
 LAYOUT_STAGE ?= placed

@@ -248,24 +248,87 @@ The block is flat, so flat timing across a hierarchy does not apply to it.
 Floorplan
 ---------
 
-The outline is set from the first synthesis: core area = (standard-cell
-area + 16 x 16.72 x 42.0 um2 of macros) / 0.52, with a width of 2.2 times
-the height and the long axis east-west. The figures of the current outline
-are in the README and in the run records.
+Release 3.0's outline is the largest that the die-area limit of 30,080
+um2 allows (85% of release 2.0's die of 35,386 um2), and the netlist's area
+sets its utilization. That area is 17,948 um2: 6,712 um2 of standard cells,
+counted with the scan flops that replace the synthesized flops, and 11,236
+um2 of macros (16 x 16.72 x 42.0 um2). The core keeps a margin of 1.08 um
+to the die on every side, and the long axis runs east-west.
+
+=========== ===================== ==========================================
+Item        Value                 Derivation
+=========== ===================== ==========================================
+rows        428, core height      427.3 rows give a die of 30,080 um2 at a
+            115.56 um             core aspect of 2.2, and the count must be
+                                  4 modulo 8
+sites       4,690, core width     2 x floor((30,080 / 117.72 - 2.16) /
+            253.26 um             0.054 / 2)
+die         255.420 x 117.720 um  30,068.0 um2
+aspect      2.19                  core width / core height
+utilization 61.3%                 17,948 / 29,266.7 um2 of core
+=========== ===================== ==========================================
+
+The row count must be 4 modulo 8. The north macros stand flush with the
+core's top edge, so their origin lies 42 um below it, and their first M4
+pins stand 0.060 um above the origin. One row moves those pins by 0.030 um
+against the M4 pitch of 0.048 um (tracks at 0.012 + 0.048 ``n``), so they
+meet the tracks at one row count in eight, which with the 1.08 um margin
+is 4 modulo 8. At 425 rows all 1,112 signal pins of the eight north macros
+stand 6 nm off track. The width is the even number of sites that the limit
+leaves at the height of 428 rows, so the core width is a whole number of
+0.108 um steps, the grid on which the macro array is placed.
+
+The planned utilization of the outline is 61.3%, and the floorplan check
+reports against it. The netlist as synthesized, before the scan flops are
+swapped in, holds 6,677.5 um2 of cells and gives 61.2%. Releases 1.0 to
+2.0 had no area limit. Their outline was set from the first synthesis at
+a starting utilization of 52%, a core of 277.884 x 124.2 um (460 rows) in
+a die of 280.044 x 126.36 um.
 
 The macros stand in two rows of eight, flush with the north and south core
-edges, so that the central channel carries the east-west buses and holds
-the bank logic. Each bank is a 2 x 2 group whose pin edges face a shared
-vertical pin channel of about 8 um. Banks run 0 to 3 from west to east and
-abut with a small halo. The scan logic takes the west region, fetch align
-the east region. The 15 x 15 um keep-out for the core's process monitor
-and thermal sensor is centred at two thirds of the width from the west
-edge, at mid-height, in the central channel between bank 2's eastern
-macros. It has a placement blockage and a routing blockage on M1 to M3, and
-no station or repeater stands in it.
+edges. The south row spans y 1.08 to 43.08 um and the north row 74.64 to
+116.64 um. The central channel between them is 31.56 um high (40.2 um in
+release 2.0), carries the east-west buses and holds the bank logic. Each
+bank is a 2 x 2 group, 41.44 um wide, whose pin edges face a shared
+vertical pin channel of 8 um. Banks run 0 to 3 from west to east with gaps
+of 2 um, so the array is 171.76 um wide. The table gives the x range of
+each macro column and pin channel in um from the die's west edge.
+
+==== ================== ================== ==================
+Bank West macros        Pin channel        East macros
+==== ================== ================== ==================
+0    75.168 to 91.888   91.888 to 99.888   99.888 to 116.608
+1    118.608 to 135.328 135.328 to 143.328 143.328 to 160.048
+2    162.048 to 178.768 178.768 to 186.768 186.768 to 203.488
+3    205.488 to 222.208 222.208 to 230.208 230.208 to 246.928
+==== ================== ================== ==================
+
+The 15 x 15 um keep-out for the core's process monitor and thermal sensor
+is centred at two thirds of the core width from the core's west edge and
+at mid-height, on the site grid and with its north and south edges
+mid-row, so it covers x 162.432 to 177.432 um and y 51.435 to 66.435 um.
+It stands in the channel under bank 2's west macro column, at least 1 um
+clear of every pin channel. It fits there when the array's west edge lies
+from 74.832 to 75.552 um. The array is placed at the middle of this range
+on the 0.108 um grid, from 75.168 to 246.928 um, which leaves the keep-out
+1.336 um clear of bank 2's pin channel. The keep-out has a placement blockage and a routing
+blockage on M1 to M3, and no station or repeater stands in it. The buses
+pass it in the lanes between it and the macro rows, 8.4 um wide on the
+south and 8.2 um on the north.
+
+Release 2.0 had the keep-out under bank 2's east macro column. On this
+outline that arrangement puts the array at 49.464 to 221.224 um, with a
+west region of 48.4 um and an east region of 33.1 um. The choice between
+the two positions was made from two placement trials of the same netlist,
+and the deciding figures are in the run record of the release 3.0 layout.
+
+The west region, 74.1 um wide, holds the fill pipeline and the scan logic.
+The east region, 7.4 um wide, holds the request and output registers at the
+east end of the channel, and fetch align lies in the channel beside banks 2
+and 3.
 
 The strips between the outer rows and the die edge on the north and south
-(y from 0 to 1.08 um and from 125.28 to 126.36 um) carry no signal wire.
+(y from 0 to 1.08 um and from 116.64 to 117.72 um) carry no signal wire.
 There the router's extractor gives a wire no coupling to the wires beneath,
 which cost release 1.1 10 ps of setup on one M6 net, so these strips have
 routing blockages on M2, M4 and M6. M6 keeps a window under each north pin,
@@ -294,15 +357,18 @@ flow of the floorplan and the neighbour on that side:
   request, then the marks to the decoder. The fetch request enters beside
   the request register in the central channel; the marks leave above it,
   from the output register at the east end of the channel.
-- North edge, from west to east, at the centre: ``clk``, ``rst_n``,
-  ``test_mode``, ``scan_en``, then the scan inputs and the scan outputs.
+- North edge, from west to east, centred on the die's centre at 127.71 um:
+  ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, then the scan inputs and
+  the scan outputs.
 
-The redirect feedthrough runs straight: its span moves from the south end
-of the west and east edges, where release 1.0 had it, to the south of the
-central channel on both edges, at the same heights. Its three register
-stations stand in the channel, so the bus runs from pin to pin at one
-height with no jog over the macro rows, and ``redir_out_addr[i]`` stands
-at the height and on the layer of ``redir_in_addr[i]``.
+The redirect feedthrough runs straight. Its pins stand at the same heights
+on the west and east edges, 35.15 to 44.37 um, which is mostly below the
+central channel's south edge at 43.08 um, at the height of the south macro
+row. The bus climbs into the channel inside the west and east regions,
+where no macro blocks M1 to M4, and runs straight between its three
+register stations in the channel with no jog over the macro rows.
+``redir_out_addr[i]`` stands at the height and on the layer of
+``redir_in_addr[i]``.
 
 Slots. Each edge is divided into slots at one pitch of 0.192 um: slot
 ``k`` stands 0.012 + 0.192 ``k`` um from the die's south corner on the
@@ -313,6 +379,15 @@ further, because the M4 tracks (0.012 + 0.048 ``n``) and the M6 tracks
 track of its layer and each layer keeps a pitch of 0.384 um. Pins touch
 the die edge; the M4 and M5 pins are 0.084 um long and 0.024 um wide, the
 M6 and M7 pins 0.070 um long and 0.032 um wide.
+
+On the 117.72 um west and east edges only slots 6 to 607 lie between the
+blocked north and south strips, and both spans are anchored inside them.
+The west span runs from slot 183 to 603 (redirect in 183 to 231, fill 234
+to 503, AHB-Lite 514 to 603) and the east span from slot 168 to 567 (fill
+done 168 to 179, redirect out 183 to 231, fetch 234 to 303, marks 306 to
+567). These are release 2.0's slots less 46, and the north group's are
+release 2.0's less 64. Both shifts are even, so every pin keeps its
+layer, and the order and bit order are unchanged.
 
 Order. Within an interface the single signals come first, in the order of
 the table, then the buses. Bit ``i`` of a bus stands in slot ``first + i``,
@@ -327,54 +402,54 @@ signal) along its edge, in um.
 ==================== ===== ================ ==== ======= ========= ======
 Interface            Edge  Port             Bits Slots   First pin Layers
 ==================== ===== ================ ==== ======= ========= ======
-redirect in          west  redir_in_valid   1    229     43.984    M6
-redirect in          west  redir_in_addr    48   230-277 44.172    M4, M6
-fill                 west  fill_valid       1    280     53.772    M4
-fill                 west  fill_ready       1    281     53.968    M6
-fill                 west  fill_last        1    282     54.156    M4
-fill                 west  fill_line        10   284-293 54.540    M4, M6
-fill                 west  fill_data        256  294-549 56.460    M4, M6
-ahb                  west  hclk             1    560     107.532   M4
-ahb                  west  hresetn          1    562     107.916   M4
-ahb                  west  hsel             1    563     108.112   M6
-ahb                  west  hwrite           1    564     108.300   M4
-ahb                  west  hready           1    565     108.496   M6
-ahb                  west  hreadyout        1    566     108.684   M4
-ahb                  west  hresp            1    567     108.880   M6
-ahb                  west  htrans           2    568-569 109.068   M4, M6
-ahb                  west  hsize            3    570-572 109.452   M4, M6
-ahb                  west  haddr            12   574-585 110.220   M4, M6
-ahb                  west  hwdata           32   586-617 112.524   M4, M6
-ahb                  west  hrdata           32   618-649 118.668   M4, M6
-fill done            east  fill_done        1    214     41.100    M4
-fill done            east  fill_done_line   10   216-225 41.484    M4, M6
-redirect out         east  redir_out_valid  1    229     43.984    M6
-redirect out         east  redir_out_addr   48   230-277 44.172    M4, M6
-fetch                east  fetch_valid      1    280     53.772    M4
-fetch                east  fetch_ready      1    281     53.968    M6
-fetch                east  fetch_line       10   282-291 54.156    M4, M6
-fetch                east  fetch_next_line  10   292-301 56.076    M4, M6
-fetch                east  fetch_addr       48   302-349 57.996    M4, M6
-marks                east  mark_valid       1    352     67.596    M4
-marks                east  mark_chunk_valid 2    354-355 67.980    M4, M6
-marks                east  mark_overflow    2    356-357 68.364    M4, M6
-marks                east  mark_start       32   358-389 68.748    M4, M6
-marks                east  mark_br_type     12   390-401 74.892    M4, M6
-marks                east  mark_br_end      20   402-421 77.196    M4, M6
-marks                east  mark_br_target   192  422-613 81.036    M4, M6
-clock reset and test north clk              1    718     137.868   M5
-clock reset and test north rst_n            1    720     138.252   M5
-clock reset and test north test_mode        1    721     138.448   M7
-clock reset and test north scan_en          1    722     138.636   M5
-clock reset and test north scan_in          8    724-731 139.020   M5, M7
-clock reset and test north scan_out         8    732-739 140.556   M5, M7
+redirect in          west  redir_in_valid   1    183     35.152    M6
+redirect in          west  redir_in_addr    48   184-231 35.340    M4, M6
+fill                 west  fill_valid       1    234     44.940    M4
+fill                 west  fill_ready       1    235     45.136    M6
+fill                 west  fill_last        1    236     45.324    M4
+fill                 west  fill_line        10   238-247 45.708    M4, M6
+fill                 west  fill_data        256  248-503 47.628    M4, M6
+ahb                  west  hclk             1    514     98.700    M4
+ahb                  west  hresetn          1    516     99.084    M4
+ahb                  west  hsel             1    517     99.280    M6
+ahb                  west  hwrite           1    518     99.468    M4
+ahb                  west  hready           1    519     99.664    M6
+ahb                  west  hreadyout        1    520     99.852    M4
+ahb                  west  hresp            1    521     100.048   M6
+ahb                  west  htrans           2    522-523 100.236   M4, M6
+ahb                  west  hsize            3    524-526 100.620   M4, M6
+ahb                  west  haddr            12   528-539 101.388   M4, M6
+ahb                  west  hwdata           32   540-571 103.692   M4, M6
+ahb                  west  hrdata           32   572-603 109.836   M4, M6
+fill done            east  fill_done        1    168     32.268    M4
+fill done            east  fill_done_line   10   170-179 32.652    M4, M6
+redirect out         east  redir_out_valid  1    183     35.152    M6
+redirect out         east  redir_out_addr   48   184-231 35.340    M4, M6
+fetch                east  fetch_valid      1    234     44.940    M4
+fetch                east  fetch_ready      1    235     45.136    M6
+fetch                east  fetch_line       10   236-245 45.324    M4, M6
+fetch                east  fetch_next_line  10   246-255 47.244    M4, M6
+fetch                east  fetch_addr       48   256-303 49.164    M4, M6
+marks                east  mark_valid       1    306     58.764    M4
+marks                east  mark_chunk_valid 2    308-309 59.148    M4, M6
+marks                east  mark_overflow    2    310-311 59.532    M4, M6
+marks                east  mark_start       32   312-343 59.916    M4, M6
+marks                east  mark_br_type     12   344-355 66.060    M4, M6
+marks                east  mark_br_end      20   356-375 68.364    M4, M6
+marks                east  mark_br_target   192  376-567 72.204    M4, M6
+clock reset and test north clk              1    654     125.580   M5
+clock reset and test north rst_n            1    656     125.964   M5
+clock reset and test north test_mode        1    657     126.160   M7
+clock reset and test north scan_en          1    658     126.348   M5
+clock reset and test north scan_in          8    660-667 126.732   M5, M7
+clock reset and test north scan_out         8    668-675 128.268   M5, M7
 ==================== ===== ================ ==== ======= ========= ======
 
 The plan is kept in ``flow/pin_plan.csv``, from which the floorplan stage
 places each pin; the floorplan check holds the layout and this table to it.
 
-The west edge carries 407 pins over 80.6 um and the east edge 391 over
-76.6 um of the 126.36 um edge. Signals route on M1 to M7, M8 and M9 carry
+The west edge carries 406 pins over 80.6 um and the east edge 391 over
+76.6 um of the 117.72 um edge. Signals route on M1 to M7, M8 and M9 carry
 power only. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps to
 join M6 to M8, and an M8 and M9 mesh. Feed points stand for the core's
 bumps on a 50 um pitch per rail.

@@ -5,7 +5,7 @@ set macro_master fakeram_256x64
 set macro_name_pattern {bank\[(\d+)\]\.macro\[(\d+)\]}
 
 # floorplan targets
-set utilization 0.52
+set die_area_limit 30080.0
 set aspect 2.2
 set pin_channel 8.0
 set bank_gap 2.0
@@ -35,25 +35,30 @@ if {[llength $macros] != 16} {
   error "expected 16 instances of $macro_master, found [llength $macros]"
 }
 
-# outline frozen at RTL freeze: 52% starting utilization of the synthesized netlist (6,712 um2 of cells and
-# 11,236 um2 of macros), 460 rows, the width taking up the rounding of the rows
+# outline of release 3.0 under the die-area ceiling. The row count stays at 4 modulo 8: the north macros
+# stand 42 um below the core's top edge, and only then do their M4 pins fall on the M4 tracks. The width is
+# the even number of sites that the ceiling leaves, so the array's 0.108 um grid stays in step with the die.
 set row_height 0.27
 set site_width 0.054
-set rows 460
-set core_height [expr {$rows * $row_height}]
-set core_width 277.884
+set rows 428
+if {$rows % 8 != 4} { error "floorplan: $rows rows put the north macros' M4 pins off the M4 tracks" }
 # a margin of 1.08 um keeps rows, sites and M1 to M4 tracks in step with the die, and puts the pins of the
 # mirrored south macros on M4 tracks
 set margin 1.08
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set sites [expr {2 * int(floor(($die_area_limit / $die_height - 2 * $margin) / $site_width / 2))}]
+set core_width [expr {$sites * $site_width}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $margin}]
 set die_y1 [expr {$core_y1 + $margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows), utilization %.1f%%" \
-  $cell_area $macro_area $core_width $core_height $rows \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows, %d sites), die %.1f um2, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height $rows $sites [expr {$die_x1 * $die_y1}] [expr {100.0 * $utilization}]]
+if {$die_x1 * $die_y1 > $die_area_limit} { error "floorplan: the die exceeds $die_area_limit um2" }
 
 initialize_floorplan -die_area "0 0 $die_x1 $die_y1" -core_area "$core_x0 $core_y0 $core_x1 $core_y1" -site $site
 source $platform/openRoad/make_tracks.tcl
@@ -64,10 +69,29 @@ set macro_width [expr {[$macro_master_db getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_db getHeight] / double($dbu)}]
 set bank_width [expr {2 * $macro_width + $pin_channel}]
 set array_width [expr {4 * $bank_width + 3 * $bank_gap}]
-# the east region takes fetch align and the west region the fill pipeline, in the ratio 40 to 63
-set spare_width [expr {$core_width - $array_width}]
-set east_width [expr {$spare_width * 40.0 / 103.0}]
-set array_x0 [expr {round(($core_x1 - $east_width - $array_width) / 0.108) * 0.108}]
+# the keep-out stands a third of the way in from the east edge, under the macro column named here, at least
+# 1 um clear of the pin channels; the array sits at the middle of the range that allows, on a 0.108 um grid
+set keepout_column bank_2_west
+set keepout_clearance 1.0
+set keepout_x0 [expr {round(($core_x0 + 2.0 * $core_width / 3.0 - $keepout_size / 2) / $site_width) * $site_width}]
+set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
+switch $keepout_column {
+  bank_2_east { set column_x [expr {2 * ($bank_width + $bank_gap) + $macro_width + $pin_channel}]; set channel_x [expr {$column_x - $pin_channel}] }
+  bank_2_west { set column_x [expr {2 * ($bank_width + $bank_gap)}]; set channel_x [expr {$column_x + $macro_width}] }
+  default { error "floorplan: no arrangement for the keep-out under $keepout_column" }
+}
+set channel_x1 [expr {$channel_x + $pin_channel}]
+set lowest [expr {$keepout_x1 - $column_x - $macro_width}]
+set highest [expr {$keepout_x0 - $column_x}]
+if {$channel_x1 <= $column_x} {
+  set highest [expr {min($highest, $keepout_x0 - $keepout_clearance - $channel_x1)}]
+} else {
+  set lowest [expr {max($lowest, $keepout_x1 + $keepout_clearance - $channel_x)}]
+}
+if {$lowest > $highest} { error "floorplan: the keep-out fits under no position of $keepout_column" }
+set array_x0 [expr {round(($lowest + $highest) / 2.0 / 0.108) * 0.108}]
+puts [format "floorplan: array %.3f to %.3f um (keep-out under %s for %.3f to %.3f), west region %.3f um, east region %.3f um" \
+  $array_x0 [expr {$array_x0 + $array_width}] $keepout_column $lowest $highest [expr {$array_x0 - $core_x0}] [expr {$core_x1 - $array_x0 - $array_width}]]
 
 set ordered {}
 foreach inst $macros {
@@ -127,10 +151,8 @@ foreach inst $macros {
 }
 
 # keep-out for the process monitor, a third of the way in from the east edge
-set keepout_x0 [expr {round(($core_x0 + 2.0 * $core_width / 3.0 - $keepout_size / 2) / $site_width) * $site_width}]
 # its north and south edges fall mid-row, so the M1 and M2 rails of the rows beside it stay whole
 set keepout_y0 [expr {$core_y0 + (floor(($core_height / 2.0 - $keepout_size / 2) / $row_height) + 0.5) * $row_height}]
-set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
 set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
 set box [lmap value [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] { expr {round($value * $dbu)} }]
 odb::dbBlockage_create $block {*}$box

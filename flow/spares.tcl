@@ -94,12 +94,14 @@ proc spare_excluded {excluded x0 y0 x1 y1} {
   return ""
 }
 
-# cluster centres on a lattice of about 22 um in each area, kept 3 um clear of the keep-out and the stations
-set pitch [expr {22.0 * $dbu}]
+# cluster centres on a lattice set per area for this outline, kept 3 um clear of the keep-out and the
+# stations; the 22 um of release 2.0 gives one row of centres in the 31.6 um channel and about 30 clusters
+set pitches {west 18.0 east 18.0 channel 12.0}
 set clearance [expr {round(3.0 * $dbu)}]
 set centres {}
 foreach {name box} $areas {
   lassign $box x0 y0 x1 y1
+  set pitch [expr {([dict exists $pitches $name] ? [dict get $pitches $name] : 22.0) * $dbu}]
   set across [expr {max(1, round(($x1 - $x0) / $pitch))}]
   set up [expr {max(1, round(($y1 - $y0) / $pitch))}]
   # bank registers and the hold buffers of the macro pins crowd the pin channels already

@@ -1,18 +1,18 @@
 # bus stations: x in um from the die's west edge and the names of their registers
 # scripts/check_stations.py reads these two tables, so they stay plain Tcl lists
 set stations {
-  write_station   {x 62.0  registers {^u_mark_banks\.station_(valid|line|word)(\[|\$)}}
-  bank_0          {x 86.7  registers {^u_mark_banks\.bank\[0\]\.}}
-  bank_1          {x 130.1 registers {^u_mark_banks\.bank\[1\]\.}}
-  bank_2          {x 173.6 registers {^u_mark_banks\.bank\[2\]\.}}
-  bank_3          {x 217.0 registers {^u_mark_banks\.bank\[3\]\.}}
-  bank_mux        {x 242.0 registers {^u_mark_banks\.(rd_word0|rd_word1|rd_chunk_ok|rd_valid)(\[|\$)}}
-  request         {x 264.0 registers {^u_fetch_align\.(req_valid|req_line|req_next_line|request_address\[[45]\])(\[|\$)}}
-  output          {x 264.0 registers {^u_fetch_align\.mark_}}
-  fill_done       {x 264.0 registers {^u_mark_banks\.fill_done(_line)?(\[|\$)}}
+  write_station   {x 71.2  registers {^u_mark_banks\.station_(valid|line|word)(\[|\$)}}
+  bank_0          {x 95.9  registers {^u_mark_banks\.bank\[0\]\.}}
+  bank_1          {x 139.3 registers {^u_mark_banks\.bank\[1\]\.}}
+  bank_2          {x 182.8 registers {^u_mark_banks\.bank\[2\]\.}}
+  bank_3          {x 226.2 registers {^u_mark_banks\.bank\[3\]\.}}
+  bank_mux        {x 240.0 registers {^u_mark_banks\.(rd_word0|rd_word1|rd_chunk_ok|rd_valid)(\[|\$)}}
+  request         {x 250.0 registers {^u_fetch_align\.(req_valid|req_line|req_next_line|request_address\[[45]\])(\[|\$)}}
+  output          {x 250.0 registers {^u_fetch_align\.mark_}}
+  fill_done       {x 250.0 registers {^u_mark_banks\.fill_done(_line)?(\[|\$)}}
   redirect_west   {x 6.0   registers {^u_redirect_pipe\.west_}}
-  redirect_middle {x 140.0 registers {^u_redirect_pipe\.middle_}}
-  redirect_east   {x 273.0 registers {^u_redirect_pipe\.out_}}
+  redirect_middle {x 127.7 registers {^u_redirect_pipe\.middle_}}
+  redirect_east   {x 250.0 registers {^u_redirect_pipe\.out_}}
 }
 
 # each bus runs from one group of stations to the next

@@ -11,7 +11,9 @@ from collections import defaultdict
 
 MACRO = "fakeram_256x64"
 MACRO_NAME = re.compile(r"bank\[(\d+)\]\.macro\[(\d+)\]")
-UTILIZATION = 0.52
+# release 3.0's outline: the die-area ceiling and the utilization that the specification plans for it
+DIE_AREA_MAX = 30080.0
+UTILIZATION = 0.613
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 2.2
 ASPECT_TOLERANCE = 0.1
@@ -400,6 +402,8 @@ def main():
     # outline
     report.check(core[0] >= die[0] and core[1] >= die[1] and core[2] <= die[2] and core[3] <= die[3],
                  f"core {core} lies in the die {die}")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    report.check(die_area <= DIE_AREA_MAX, f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, {die_area:.1f} um2 (at most {DIE_AREA_MAX:.0f})")
     aspect = core_width / core_height
     report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                  f"outline {core_width:.3f} x {core_height:.3f} um, aspect {aspect:.3f} (target {ASPECT}, long axis east-west)")
@@ -410,8 +414,8 @@ def main():
     macro_area = len(macros) * macro_width * macro_height
     utilization = (cell_area + macro_area) / (core_width * core_height)
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * utilization:.1f}% ({cell_count} cells, {cell_area:.1f} um2, "
-                 f"macros {macro_area:.1f} um2; target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%)")
+                 f"utilization of the outline {100 * utilization:.1f}% ({cell_count} cells, {cell_area:.1f} um2, "
+                 f"macros {macro_area:.1f} um2; planned {100 * UTILIZATION:.1f} +- {100 * UTILIZATION_TOLERANCE:.0f}%)")
 
     placed_area = 0.0
     unplaced = []

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed or routed pdec layout to the Vt share, keep-out, starting utilization and pin sides."""
+"""Holds a placed or routed pdec layout to the Vt share, spare cells, keep-out, starting utilization and pin sides."""
 
 import argparse
 import json
@@ -11,6 +11,10 @@ from collections import defaultdict
 from check_floorplan import EDGE_GROUPS, EDGE_LAYERS, SPARE_PREFIX, UTILIZATION, UTILIZATION_TOLERANCE, Report, overlaps, unescape
 
 SLVT_SHARE_MAX = 0.28
+# release 2.0's spares, which a smaller outline must not thin out
+SPARE_CLUSTERS_MIN = 42
+SPARE_CELLS_MIN = 462
+SPARE_CLUSTER = re.compile(rf"^{SPARE_PREFIX}(\d+)_")
 KEEPOUT_LAYERS = {"M1", "M2", "M3"}
 PHYSICAL_CLASSES = {"CORE SPACER", "CORE WELLTAP"}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
@@ -210,6 +214,7 @@ def main():
     counts = defaultdict(int)
     unknown = []
     spares = 0
+    clusters = set()
     for name, component in layout["components"].items():
         master = masters.get(component["master"])
         if master is None:
@@ -219,6 +224,9 @@ def main():
             continue
         if name.startswith(SPARE_PREFIX):
             spares += 1
+            cluster = SPARE_CLUSTER.match(name)
+            if cluster:
+                clusters.add(cluster.group(1))
             continue
         match = VT_SUFFIX.search(component["master"])
         counts[match.group(1) if match else "other"] += 1
@@ -228,7 +236,12 @@ def main():
     share = counts["SL"] / cells if cells else 1.0
     report.check(share <= SLVT_SHARE_MAX, f"SLVT share {100 * share:.1f}% of {cells} cells (at most {100 * SLVT_SHARE_MAX:.0f}%)")
     figures.update(standard_cells=cells, slvt_cells=counts["SL"], lvt_cells=counts["L"], rvt_cells=counts["R"],
-                   slvt_share_pct=round(100 * share, 2), spare_cells=spares)
+                   slvt_share_pct=round(100 * share, 2))
+
+    # spare cells for metal-only changes
+    report.check(len(clusters) >= SPARE_CLUSTERS_MIN and spares >= SPARE_CELLS_MIN,
+                 f"spare cells {spares} in {len(clusters)} clusters (at least {SPARE_CELLS_MIN} in {SPARE_CLUSTERS_MIN})")
+    figures.update(spare_cells=spares, spare_clusters=len(clusters))
 
     # keep-out: no cell, and no wire or via on M1 to M3
     keepout = tuple(round(value * dbu) for value in settings["keepout"])
@@ -265,8 +278,8 @@ def main():
     # utilization at the start, from the floorplan's own figures
     start = (settings["cell_area_um2"] + settings["macro_area_um2"]) / core_area
     report.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * start:.1f}% (target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%)")
-    report.check(abs(settings["utilization"] - UTILIZATION) < 1e-6, f"floorplan setting {settings['utilization']} is the target")
+                 f"utilization of the outline {100 * start:.1f}% (planned {100 * UTILIZATION:.1f} +- {100 * UTILIZATION_TOLERANCE:.0f}%)")
+    report.check(abs(settings["utilization"] - start) < 0.002, f"floorplan setting {settings['utilization']} is the outline's utilization")
     figures.update(start_utilization_pct=round(100 * start, 2), placed_utilization_pct=round(100 * placed_area / core_area, 2))
 
     # pin sides

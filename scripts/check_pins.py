@@ -1,78 +1,258 @@
 #!/usr/bin/env python3
-"""Holds the PIN sections of an abstract to a reference, byte for byte.
-
-'table LEF' prints the SHA-256 of each PIN section of the abstract, one line a pin, and 'check --lef LEF
---reference TABLE' fails on any pin that is missing, added or changed against such a table.
-"""
+"""Holds every signal pin of an abstract to the pin plan of the specification."""
 
 import argparse
-import hashlib
-import re
 import sys
 
+from check_floorplan import PIN_LAYERS, PIN_TOLERANCE, pin_names, read_pin_plan, read_spec_pin_table, slot_position
 
-def pin_sections(path):
-    text = open(path, encoding="ascii").read()
-    sections = {}
-    for match in re.finditer(r"^  PIN (\S+)\n.*?^  END \1\n", text, re.M | re.S):
-        name = match.group(1)
-        if name in sections:
-            sys.exit(f"check_pins: pin {name} stands twice in {path}")
-        sections[name] = match.group(0)
-    opened = len(re.findall(r"^  PIN ", text, re.M))
-    if not sections or opened != len(sections):
-        sys.exit(f"check_pins: {path} has {opened} PIN lines and {len(sections)} whole PIN sections")
-    return sections
+SUPPLY_PINS = {"VDD", "VSS"}
+HEADER_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
+MACRO_STATEMENTS = {"FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE"}
+PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE"}
 
 
-def digest(section):
-    return hashlib.sha256(section.encode("ascii")).hexdigest()
+class InputError(Exception):
+    pass
 
 
-def read_table(path):
-    table = {}
-    for number, line in enumerate(open(path, encoding="ascii"), 1):
-        if line.startswith("#") or not line.strip():
+def read_abstract(path):
+    """size and pins of the one macro of an abstract, each pin with its (layer, rect) shapes"""
+    try:
+        with open(path, encoding="ascii") as handle:
+            lines = handle.read().split("\n")
+    except (OSError, UnicodeDecodeError) as error:
+        raise InputError(f"cannot read {path}: {error}")
+
+    macro = None
+    size = None
+    pins = {}
+    state = "library"
+    pin = None
+    layer = None
+    ended = False
+
+    def unparsed(number, line):
+        raise InputError(f"{path} line {number}: not understood in {state}: {line.strip()}")
+
+    def numbers(number, line, words):
+        try:
+            return [float(word) for word in words]
+        except ValueError:
+            unparsed(number, line)
+
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
             continue
-        fields = line.split()
-        if len(fields) != 2 or not re.fullmatch(r"[0-9a-f]{64}", fields[1]) or fields[0] in table:
-            sys.exit(f"check_pins: line {number} of {path} is not a pin and its SHA-256")
-        table[fields[0]] = fields[1]
+        if ended:
+            unparsed(number, line)
+        keyword = words[0]
+        closed = words[-1] == ";"
+
+        if state == "library":
+            if keyword in HEADER_STATEMENTS and closed:
+                continue
+            if words == ["UNITS"]:
+                state = "units"
+            elif keyword == "MACRO" and len(words) == 2 and macro is None:
+                macro = words[1]
+                state = "macro"
+            elif words == ["END", "LIBRARY"]:
+                ended = True
+            else:
+                unparsed(number, line)
+        elif state == "units":
+            if words == ["END", "UNITS"]:
+                state = "library"
+            elif not (keyword == "DATABASE" and closed):
+                unparsed(number, line)
+        elif state == "macro":
+            if keyword in MACRO_STATEMENTS and closed:
+                continue
+            if keyword == "SIZE" and len(words) == 5 and words[2] == "BY" and closed:
+                size = tuple(numbers(number, line, [words[1], words[3]]))
+            elif keyword == "PIN" and len(words) == 2:
+                pin = words[1]
+                if pin in pins:
+                    raise InputError(f"{path} line {number}: pin {pin} stands twice")
+                pins[pin] = []
+                state = "pin"
+            elif words == ["OBS"]:
+                state = "obstruction"
+            elif words == ["END", macro]:
+                state = "library"
+            else:
+                unparsed(number, line)
+        elif state == "pin":
+            if keyword in PIN_STATEMENTS and closed:
+                continue
+            if words == ["PORT"]:
+                layer = None
+                state = "port"
+            elif words == ["END", pin]:
+                state = "macro"
+            else:
+                unparsed(number, line)
+        elif state == "port":
+            if keyword == "LAYER" and len(words) == 3 and closed:
+                layer = words[1]
+            elif keyword == "RECT" and len(words) == 6 and closed and layer:
+                pins[pin].append((layer, tuple(numbers(number, line, words[1:5]))))
+            elif words == ["END"]:
+                state = "pin"
+            else:
+                unparsed(number, line)
+        elif state == "obstruction":
+            if words == ["END"]:
+                state = "macro"
+            elif not (keyword in ("LAYER", "RECT", "POLYGON") and closed):
+                unparsed(number, line)
+
+    if not ended:
+        raise InputError(f"{path} ends in {state}{f' (pin {pin})' if state in ('pin', 'port') else ''} before END LIBRARY")
+    if macro is None or size is None or not pins:
+        raise InputError(f"{path} gives no macro with a SIZE and pins")
+    return size, pins
+
+
+def read_spec_plan(path):
+    """rows of the specification's pin plan table as plan rows, and the faults of its position and layer columns"""
+    try:
+        table = read_spec_pin_table(path)
+    except (OSError, ValueError, IndexError) as error:
+        raise InputError(f"cannot read the pin plan table of {path}: {error}")
     if not table:
-        sys.exit(f"check_pins: {path} holds no pin")
-    return table
+        raise InputError(f"the pin plan table of {path} has no rows")
+    rows = []
+    faults = []
+    for cells in table:
+        if len(cells) != 7 or not all(cells):
+            raise InputError(f"{path}: pin plan table row not understood: {cells}")
+        interface, edge, port, bits, slots, first, layers = cells
+        try:
+            bits = int(bits)
+            first_slot, _, last_slot = slots.partition("-")
+            first_slot = int(first_slot)
+            last_slot = int(last_slot) if last_slot else first_slot
+            first = float(first)
+        except ValueError:
+            raise InputError(f"{path}: pin plan table row not understood: {cells}")
+        if edge not in PIN_LAYERS:
+            raise InputError(f"{path}: pin plan table row for {port} names no edge: {edge}")
+        row = {"interface": interface, "edge": edge, "slot": first_slot, "port": port, "bits": bits}
+        rows.append(row)
+
+        edge_layers = PIN_LAYERS[edge]
+        expected_layers = [edge_layers[first_slot % 2]] + ([edge_layers[(first_slot + 1) % 2]] if bits > 1 else [])
+        if last_slot - first_slot + 1 != bits:
+            faults.append(f"row {port} gives slots {slots} for {bits} bits")
+        if abs(first - slot_position(first_slot)) > PIN_TOLERANCE:
+            faults.append(f"row {port} gives its first pin at {first:.3f}, slot {first_slot} stands at {slot_position(first_slot):.3f}")
+        if [layer.strip() for layer in layers.split(",")] != expected_layers:
+            faults.append(f"row {port} gives layers {layers}, slot {first_slot} takes {', '.join(expected_layers)}")
+    return rows, faults
+
+
+def along(edge, rect):
+    return (rect[1] + rect[3]) / 2 if edge in ("west", "east") else (rect[0] + rect[2]) / 2
+
+
+def pin_faults(edge, slot, shapes, size):
+    """what keeps one pin's shapes from its planned slot"""
+    if len(shapes) != 1:
+        return [f"{len(shapes)} shapes, one planned"]
+    layer, rect = shapes[0]
+    width, height = size
+    faults = []
+    if rect[0] < -PIN_TOLERANCE or rect[1] < -PIN_TOLERANCE or rect[2] > width + PIN_TOLERANCE or rect[3] > height + PIN_TOLERANCE:
+        faults.append(f"rect {rect} leaves the {width:g} x {height:g} um outline")
+    touched = [name for name, distance in (("west", rect[0]), ("east", width - rect[2]),
+                                           ("south", rect[1]), ("north", height - rect[3]))
+               if abs(distance) <= PIN_TOLERANCE]
+    if touched != [edge]:
+        faults.append(f"touches {' and '.join(touched) or 'no'} edge, planned on the {edge} edge")
+    centre = along(edge, rect)
+    planned = slot_position(slot)
+    if abs(centre - planned) > PIN_TOLERANCE:
+        axis = "y" if edge in ("west", "east") else "x"
+        faults.append(f"centre at {axis} {centre:.4f} um, slot {slot} stands at {planned:.3f} um")
+    planned_layer = PIN_LAYERS[edge][slot % 2]
+    if layer != planned_layer:
+        faults.append(f"on {layer}, slot {slot} takes {planned_layer}")
+    return faults
+
+
+def check(args):
+    size, shapes = read_abstract(args.lef)
+    spec_rows, spec_faults = read_spec_plan(args.spec)
+    try:
+        csv_rows = read_pin_plan(args.pin_plan)
+    except (OSError, ValueError) as error:
+        raise InputError(f"cannot read the pin plan {args.pin_plan}: {error}")
+    if not csv_rows:
+        raise InputError(f"the pin plan {args.pin_plan} has no rows")
+
+    # the specification's table against the flow's plan
+    faults = [f"FAIL  the specification's pin plan table {fault}" for fault in spec_faults]
+    keys = ("interface", "edge", "slot", "port", "bits")
+    spec_keys = [tuple(row[key] for key in keys) for row in spec_rows]
+    csv_keys = [tuple(row[key] for key in keys) for row in csv_rows]
+    if spec_keys == csv_keys:
+        print(f"pass  the specification's pin plan table and {args.pin_plan} give the same {len(spec_keys)} rows")
+    else:
+        differ = [f"{a} / {b}" for a, b in zip(spec_keys, csv_keys) if a != b]
+        faults.append(f"FAIL  the specification's pin plan table differs from {args.pin_plan}: "
+                      f"{len(spec_keys)} rows against {len(csv_keys)} ({differ[:2]})")
+
+    # the plan by pin
+    planned = {}
+    slots = {}
+    for row in spec_rows:
+        for bit, name in enumerate(pin_names(row)):
+            slot = (row["edge"], row["slot"] + bit)
+            if name in planned:
+                faults.append(f"FAIL  the specification's pin plan table gives pin {name} twice")
+            if slot in slots:
+                faults.append(f"FAIL  the specification's pin plan table gives {slot[0]} slot {slot[1]} to {slots[slot]} and {name}")
+            planned[name] = slot
+            slots[slot] = name
+
+    signals = {name: pin for name, pin in shapes.items() if name not in SUPPLY_PINS}
+    differing = 0
+    for name in sorted(set(planned) | set(signals)):
+        if name not in signals:
+            reasons = [f"not in the abstract, planned in {planned[name][0]} slot {planned[name][1]}"]
+        elif name not in planned:
+            reasons = ["in the abstract, not in the plan"]
+        else:
+            reasons = pin_faults(*planned[name], signals[name], size)
+        if reasons:
+            differing += 1
+            faults.append(f"FAIL  pin {name} differs from the plan: {'; '.join(reasons)}")
+
+    for line in faults:
+        print(line)
+    verdict = "FAIL" if faults else "PASS"
+    print(f"check_pins: {len(signals)} signal pins of the {size[0]:g} x {size[1]:g} um abstract, {len(planned)} in the plan, "
+          f"{differing} differ: {verdict}")
+    return 1 if faults else 0
 
 
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    table = commands.add_parser("table")
-    table.add_argument("lef")
-    check = commands.add_parser("check")
-    check.add_argument("--lef", required=True)
-    check.add_argument("--reference", required=True)
+    checker = commands.add_parser("check")
+    checker.add_argument("--lef", required=True, help="the abstract")
+    checker.add_argument("--spec", default="doc/spec.rst", help="the specification, whose Floorplan section gives the pin plan")
+    checker.add_argument("--pin-plan", default="flow/pin_plan.csv", help="the pin plan that the floorplan stage follows")
     args = parser.parse_args()
-
-    if args.command == "table":
-        for name, section in sorted(pin_sections(args.lef).items()):
-            print(name, digest(section))
-        return
-
-    reference = read_table(args.reference)
-    sections = pin_sections(args.lef)
-    faults = []
-    for name in sorted(set(reference) - set(sections)):
-        faults.append(f"FAIL  pin {name} is missing")
-    for name in sorted(set(sections) - set(reference)):
-        faults.append(f"FAIL  pin {name} is new")
-    for name in sorted(set(reference) & set(sections)):
-        if digest(sections[name]) != reference[name]:
-            faults.append(f"FAIL  pin {name} differs from the reference")
-    for line in faults:
-        print(line)
-    print(f"check_pins: {len(sections)} pins, {len(faults)} differ from the {len(reference)} of the reference")
-    sys.exit(1 if faults else 0)
+    try:
+        return check(args)
+    except InputError as error:
+        print(f"check_pins: {error}", file=sys.stderr)
+        return 2
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

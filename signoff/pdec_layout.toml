@@ -75,7 +75,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # the core's bumps: each rail on a 50 um lattice, VSS offset by 25 um in x and y, each point on that rail's nearest M9 strap (flow/pdn.tcl writes the same list)
 [power]
-sources.VDD = [["M9", 27.480, 26.080], ["M9", 70.680, 26.080], ["M9", 124.680, 26.080], ["M9", 178.680, 26.080], ["M9", 221.880, 26.080], ["M9", 275.880, 26.080], ["M9", 27.480, 76.080], ["M9", 70.680, 76.080], ["M9", 124.680, 76.080], ["M9", 178.680, 76.080], ["M9", 221.880, 76.080], ["M9", 275.880, 76.080]]
+sources.VDD = [["M9", 27.480, 26.080], ["M9", 70.680, 26.080], ["M9", 124.680, 26.080], ["M9", 178.680, 26.080], ["M9", 221.880, 26.080], ["M9", 27.480, 76.080], ["M9", 70.680, 76.080], ["M9", 124.680, 76.080], ["M9", 178.680, 76.080], ["M9", 221.880, 76.080]]
 sources.VSS = [["M9", 46.280, 51.080], ["M9", 100.280, 51.080], ["M9", 154.280, 51.080], ["M9", 197.480, 51.080], ["M9", 251.480, 51.080], ["M9", 46.280, 101.080], ["M9", 100.280, 101.080], ["M9", 154.280, 101.080], ["M9", 197.480, 101.080], ["M9", 251.480, 101.080]]
 
 # hand-off views for the core, copied from the build by make views-commit

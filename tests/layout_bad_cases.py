@@ -50,12 +50,22 @@ def no_wiring(text, settings):
 
 
 def utilization(text, settings):
-    return text, dict(settings, cell_area_um2=settings["cell_area_um2"] * 1.2)
+    # a netlist 20% larger in the same outline, recorded as the floorplan stage would record it
+    cell_area = settings["cell_area_um2"] * 1.2
+    x0, y0, x1, y1 = settings["core"]
+    return text, dict(settings, cell_area_um2=cell_area, utilization=(cell_area + settings["macro_area_um2"]) / ((x1 - x0) * (y1 - y0)))
 
 
 def pin_side(text, settings):
     pattern = r"^(\s+- fill_data\\?\[0\\?\] \+ NET [^;]*?\+ (?:PLACED|FIXED) \( )-?\d+( -?\d+ \) )\S+( ;)"
     return re.sub(pattern, rf"\g<1>{die[2]}\g<2>W\g<3>", text, count=1, flags=re.M | re.S), settings
+
+
+def spares(text, settings):
+    # 41 clusters stay, one short of release 2.0's 42
+    clusters = sorted(set(re.findall(r"^\s+- spare_(\d+)_\S+ ", text, re.M)))
+    dropped = "|".join(clusters[41:])
+    return re.sub(rf"^\s+- spare_(?:{dropped})_\S+ [^;]*;\n", "", text, flags=re.M), settings
 
 
 CASES = [
@@ -64,8 +74,9 @@ CASES = [
     ("keepout_supply", keepout_supply, "placed", "no supply wire on M1 to M3 in the keep-out"),
     ("keepout_wire", keepout_wire, "routed", "no signal wire or via on M1 to M3 in the keep-out"),
     ("no_wiring", no_wiring, "routed", "the DEF holds routed wiring"),
-    ("utilization", utilization, "placed", "starting utilization"),
+    ("utilization", utilization, "placed", "utilization of the outline"),
     ("pin_side", pin_side, "placed", "fill pins"),
+    ("spares", spares, "placed", "spare cells"),
 ]
 
 caught = 0
