@@ -6,6 +6,10 @@ source flow/setup.tcl
 set reports $build/reports
 file mkdir $reports
 set closing_period $::env(CLK_PERIOD)
+# the functional mode's constraints, as sign-off's func mode times them: the flow's own set leaves scan_en
+# free, and on layout_10 its path to the fabric's scan enables through the clk to hclk crossing was the
+# worst at 1.0 GHz, a path that sign-off times only in the shift mode at 10 ns
+set sdc_file constraints/pdec_func.sdc
 set figures [open $reports/final_grades.txt w]
 foreach period {1000 909} {
   set ::env(CLK_PERIOD) $period

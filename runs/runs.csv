@@ -81,3 +81,16 @@ layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; no
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_24r, pdec_1100mhz --release on the same build: SIGNOFF PASS, 30 checks"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,71.9,19.6,462,2.4,2.10,"signoff_25, pdec in make signoff on a clean clone of 056f2a1 (1,579 s): SIGNOFF PASS, 30 checks, record and lock compared; the same GDS"
 layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,17.3,19.6,462,2.4,2.10,"signoff_26, pdec_1100mhz in the same make signoff: SIGNOFF PASS, 30 checks, record and lock compared"
+layout_10_trial_east,place,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um) but the keep-out under bank 2's east macros,,,-182.1,-2918.1,-7.9,,,,,440,,,"trial: +31.5 ps after the placement's repair with 60520 function cells; not taken"
+layout_10_trial_east,global_route,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um) but the keep-out under bank 2's east macros,,,-244.6,-10375.2,10.1,"12166 total, max 10 H / 7 V",,,,,,,"trial: global route after the clock tree, without repair; 1081273 um of wire; not taken"
+layout_10_trial_west,place,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),,,-59.6,-1016.1,-9.7,,,,,440,,,"trial at 7 threads: +34.8 ps after the placement's repair with 55096 function cells; taken"
+layout_10_trial_west,global_route,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),,,-1.7,-1.7,11.0,"13 total, max 0 H / 3 V",,,,,,,"trial: global route after the clock tree, without repair; 746946 um of wire; taken"
+layout_10,place,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),,,-59.6,-1016.1,-9.7,,,,,561,,,"placement repair ran: +34.8 ps after it (bank mux register to output register before it, 6.6% of 909 ps)"
+layout_10,cts,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),,,10.4,0.0,19.8,,,,,,,,
+layout_10,global_route,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),,,-1.4,-1.4,18.6,14 over derated (0 over tracks),,,,,,,
+layout_10,eco,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),,,23.7,0.0,22.0,,0,,,,,,closed over the margins
+layout_10,leakage,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),,,20.1,0.0,21.5,,,,,,,,"1,810 cells SLVT to LVT, 5,527 LVT to RVT"
+layout_10,final,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,20.1,0.0,21.5,14 over derated (0 over tracks),0,18.3,21.4,561,1.9,,"909 ps; grades view on sign-off's extraction +18.3 ps at 1.1 GHz and +65.6 ps at 1.0 GHz (functional mode)"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,64.9,21.4,561,1.9,2.10,"signoff_27, pdec --record on the working build: SIGNOFF FAIL, 27 checks passed; ir failed on release 2.0's feed points (x 275.88 um lies off the die), rebuilt on release 2.0's committed views"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,,,561,1.9,,"signoff_28, pdec --only ir,rebuilt after the feed points and views were renewed: both pass, IR drop 2.57%"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,18.3,21.4,561,1.9,2.10,"signoff_29, pdec_1100mhz --record: SIGNOFF PASS, 29 checks, record written, IR drop 2.82% at 1.65 mW a macro"
