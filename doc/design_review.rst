@@ -296,3 +296,29 @@ F3   Windows that no DRC draw reaches.              unchecked layout Seeded draw
                                                                      windows that hold only a strip of cells
                                                                      beside a macro.
 ==== ============================================== ================ ============================================== ========================== ========================
+
+Release 3.0: area recovery
+--------------------------
+
+Release 3.0 moves the block into a die of at most 30,080 um2, 85% of
+release 2.0's, with the same pin order and buses (the specification,
+Floorplan). Three of release 2.0's floorplan rules fail on the smaller
+outline, and rows A1 to A3 give them with their fixes. The results are
+those of layout_10 and of its sign-off runs (signoff_30 and signoff_31).
+
+==== ============================================== ================ ============================================== ========================== ========================
+Id   Failing case                                   Severity         Fix                                            Covered by                 Result
+==== ============================================== ================ ============================================== ========================== ========================
+A1   At release 2.0's pin heights the west span of  pins off the     Both spans are anchored inside slots 6 to 607  the floorplan stage;       layout_10: 817 of 817
+     421 slots ends at slot 649 (124.6 um) on a     usable edge      (the specification, Floorplan, Pin plan). The  ``make check-floorplan``,  pins on the plan, 0
+     116.9 um edge, and only the slots between the                   redirect pins stand at 35.15 to 44.37 um, and  ``check-pins`` and         router markers, stations
+     blocked north and south strips are usable.                      the bus climbs into the channel inside the     ``check-stations``; the    within 3.7 um
+                                                                     west and east regions.                         router's pin access
+A2   At 425 rows the eight north macros' 1,112 M4   routing fails    The row count is 4 modulo 8 (428 rows), at     the floorplan stage's pin  layout_10: 0 router
+     signal pins stand 6 nm off the M4 tracks.      on the macro     which the north macros' first M4 pins fall on  access; the router's       markers; sign-off ``drc``
+                                                    pins             the M4 tracks.                                 markers; sign-off ``drc``  passed (signoff_30)
+A3   Kept at 22 um, release 2.0's spare lattice     fewer spares for At least 42 clusters, with a lattice set per   ``make check-layout``      layout_10: 51 clusters,
+     gives about 30 clusters on this outline,       metal-only       area: 18 um in the west and east regions and   (spare count); the spare   561 cells; check PASS,
+     against release 2.0's 42.                      changes          12 um in the channel. This gives 51 clusters   table of the integration   fails on a copy with 41
+                                                                     and 561 cells.                                 notes
+==== ============================================== ================ ============================================== ========================== ========================
