@@ -1,14 +1,14 @@
 Integration notes
 =================
 
-``pdec`` is placed in the core as a hard block of 280.044 x 126.36 um, built
-flat in ASAP7 with 16 SRAM macros. It runs on the core clock ``clk`` at
-1.0 GHz or 1.1 GHz and on the fabric clock ``hclk`` at 400 MHz, which are
-asynchronous to each other. One layout serves both grades of ``clk``. The
-core places the block from its abstract and times it with its Liberty
-models at SS and FF, which are committed in ``views/``. The behaviour at the
-ports is given in the Interface document and the structure behind it in the
-Specification.
+``pdec`` is placed in the core as a hard block of 255.42 x 117.72 um (a core
+area of 253.26 x 115.56 um), built flat in ASAP7 with 16 SRAM macros. It
+runs on the core clock ``clk`` at 1.0 GHz or 1.1 GHz and on the fabric clock
+``hclk`` at 400 MHz, which are asynchronous to each other. One layout serves
+both grades of ``clk``. The core places the block from its abstract and
+times it with its Liberty models at SS and FF, which are committed in
+``views/``. The behaviour at the ports is given in the Interface document
+and the structure behind it in the Specification.
 
 Clock grades
 ------------
@@ -75,15 +75,19 @@ items counts as failed), or when one of them is a check that the tables read.
    :end-before: .. figures end
 
 Both runs come from ``make signoff`` on a clean checkout of commit
-00d1d19, and both grades gave SIGNOFF PASS, with 30 checks each.
+ead05b8, and both grades gave SIGNOFF PASS with 30 checks, record and
+lock compared (signoff_30 and signoff_31).
 
 Outline and pins
 ----------------
 
-The block's origin is the lower-left corner of its die. The standard-cell
-rows and the macros lie in the core area, 1.08 um inside the die on all
-sides, and the rows stop at the keep-out. The outline, the keep-out, every
-pin, the supply pins and the M8 and M9 grid are those of release 1.1.
+The block's origin is the lower-left corner of its die, which is 255.42 x
+117.72 um. The standard-cell rows and the macros lie in the core area of
+253.26 x 115.56 um (428 rows of 0.27 um, 4,690 sites of 0.054 um), 1.08 um
+inside the die on all sides, and the rows stop at the keep-out. Release
+3.0 moved the outline, the keep-out, every signal pin and the supply pins
+against release 2.0, whose die was 280.044 x 126.36 um. The grid keeps
+release 2.0's straps and pitches.
 
 .. include:: integration_figures.rst
    :start-after: .. figures outline
@@ -97,9 +101,13 @@ east strips stay open for the pins on those edges. The abstract closes
 every layer over the outline in any case, so the blockages do not show in
 it.
 
-Signal pins stand on the west, east and north edges; the south edge has
+Signal pins stand on the west, east and north edges, and the south edge has
 no pins. They follow the pin plan of the specification (Floorplan, Pin
-plan), from which the core can place its own pins and buses:
+plan), from which the core can place its own pins and buses. Every pin keeps
+the edge, the order and the bit order that it had in release 2.0. The west
+and east pins stand in release 2.0's slots less 46 and the north pins in
+release 2.0's slots less 64. Both shifts are even, so every pin also keeps
+its layer.
 
 - One pitch on every edge: slot ``k`` stands 0.012 + 0.192 ``k`` um from
   the die's south corner on the west and east edges, and from its west
@@ -112,22 +120,33 @@ plan), from which the core can place its own pins and buses:
   even slot, so its even bits are on M4 (M5) and its odd bits on M6 (M7).
 - Within an interface the single signals (valid, ready, last, clock, reset)
   come first, in the order of the plan, then the buses.
-- West edge, from south to north: redirect in (43.98 to 53.20 um), fill
-  (53.77 to 105.42 um), AHB-Lite with ``hclk`` (107.53 to 124.62 um).
-- East edge, from south to north: fill done (41.10 to 43.22 um), redirect
-  out (43.98 to 53.20 um), fetch request (53.77 to 67.02 um), marks (67.60
-  to 117.71 um).
+- On the 117.72 um west and east edges only slots 6 to 607 lie between
+  the blocked north and south strips.
+- West edge, from south to north: redirect in (slots 183 to 231, 35.15 to
+  44.37 um), fill (234 to 503, 44.94 to 96.59 um), AHB-Lite with ``hclk``
+  (514 to 603, 98.70 to 115.79 um).
+- East edge, from south to north: fill done (slots 168 to 179, 32.27 to
+  34.38 um), redirect out (183 to 231, 35.15 to 44.37 um), fetch request
+  (234 to 303, 44.94 to 58.19 um), marks (306 to 567, 58.76 to 108.88 um).
 - North edge, from west to east: ``clk``, ``rst_n``, ``test_mode``,
-  ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]`` (137.87 to 141.90 um).
+  ``scan_en``, ``scan_in[0:7]``, ``scan_out[0:7]`` (slots 654 to 675,
+  125.58 to 129.62 um), centred on the die's centre at 127.71 um.
 - The redirect feedthrough runs straight: ``redir_out_addr[i]`` and
   ``redir_out_valid`` stand at the height and on the layer of
   ``redir_in_addr[i]`` and ``redir_in_valid``, so the core's redirect bus
-  can cross the block's row on a straight line.
+  can cross the block's row on a straight line. Its pins stand mostly below
+  the central channel's south edge (43.08 um), beside the south macro row.
+  Inside the block the bus climbs into the channel in the west and east
+  regions, where no macro blocks M1 to M4.
 
-The table gives each port as the routed layout has it; every figure equals
-the plan, which the floorplan check holds. Every pin, with its edge, layer and
-centre, is listed at the end of these notes (Signal pins). The supply pins
-are given in Power.
+The table gives each port as the routed layout has it, and every figure
+equals the plan, which the floorplan check holds for the layout. ``make
+check-pins`` holds every signal pin of the built abstract, and ``make
+check-pins-committed`` every signal pin of the committed abstract, to the
+slot, edge and layer that the specification's pin plan table gives it (817
+signal pins, none off its slot on layout_10). Every pin, with its edge,
+layer and centre, is listed at the end of these notes (Signal pins). The
+supply pins are given in Power.
 
 .. include:: integration_figures.rst
    :start-after: .. figures pins
@@ -137,14 +156,19 @@ Keep-out
 --------
 
 The keep-out for the core's process monitor and thermal sensor is the
-15 x 15 um box of the outline table. It is centred at two thirds of the
-core width and at mid-height, in the central channel between the north and
-south macros of bank 2's eastern column, about 12.5 um from each. In the
-layout the box has a placement blockage and routing blockages on M1 to M3.
-The rows beside it stop at its west and east edges with endcaps, and no
-cell, bus station or repeater stands in it. The east-west buses pass it in
-the lanes between it and the macros and cross it on M4 to M7, and the spare
-cells keep 3 um clear of it.
+15 x 15 um box of the outline table, at x 162.432 to 177.432 um and y
+51.435 to 66.435 um (centre 169.932, 58.935 um). It is centred at two
+thirds of the core width from the core's west edge and at mid-height, on
+the site grid and with its north and south edges in the middle of a row.
+It stands in the central channel under bank 2's west macro column (x
+162.048 to 178.768 um), 8.4 um from the south macros and 8.2 um from the
+north macros, and 1.336 um clear of bank 2's pin channel. Release 2.0 had
+it under bank 2's east macro column, at x 178.848 to 193.848 um and y
+55.755 to 70.755 um. In the layout the box has a placement blockage and
+routing blockages on M1 to M3. The rows beside it stop at its west and
+east edges with endcaps, and no cell, bus station or repeater stands in
+it. The east-west buses pass it in the lanes between it and the macros and
+cross it on M4 to M7, and the spare cells keep 3 um clear of it.
 
 The abstract closes every layer that the block uses over the whole outline,
 except M1 to M3 and the threshold-voltage implant layers inside the box,
@@ -159,7 +183,7 @@ M3            Nothing.                                       open
 M4            Signal wires of the buses that cross it.       closed
 M5            Signal wires, and VDD and VSS straps.          closed
 M6            Signal wires, and VDD and VSS straps.          closed
-M7            Signal wires, and a VSS and a VDD strap.       closed
+M7            Signal wires, and two VSS and two VDD straps.  closed
 M8            VDD and VSS straps, no signal.                 closed
 M9            VDD and VSS straps, no signal.                 closed, supply
                                                              pins
@@ -315,18 +339,24 @@ Power
 
 The block has one supply pair, VDD and VSS, which also feeds the macros.
 Both are pins of the abstract on the block's M9 straps, which run
-north-south over the full height. Below them the grid has M1 and M2 rails,
-M5 and M6 straps, M7 straps that join M6 to M8, and an M8 and M9 mesh.
+north-south over the full height, from y 1.071 to 116.649 um. Each rail has
+24 straps, 1.6 um wide at a pitch of 10.8 um, with centres from x 5.88 to
+254.28 um for VDD and from 3.08 to 251.48 um for VSS. Below them the grid
+has M1 and M2 rails, M5 and M6 straps, M7 straps that join M6 to M8, and an
+M8 and M9 mesh, with release 2.0's widths and pitches.
 
 .. include:: integration_figures.rst
    :start-after: .. figures supplies
    :end-before: .. figures end
 
 The core's bumps feed the M9 straps on a 50 um lattice for each rail, with
-VSS offset by 25 um in x and y, each feed point on its rail's nearest
-strap. Sign-off holds the supplies ideal at these points in the drop
-analysis, so the core's bump plan must feed the block at the same points,
-or the drop must be analysed again.
+VSS offset by 25 um in x and y, each feed point on its rail's nearest strap.
+The VDD lattice starts 25 um and the VSS lattice 50 um from the core's
+south-west corner in both axes, so release 3.0's die has ten feed points on
+each rail, VDD at y 26.08 and 76.08 um and VSS at y 51.08 and 101.08 um
+(release 2.0 had twelve on VDD and ten on VSS). Sign-off holds the supplies
+ideal at these points in the drop analysis, so the core's bump plan must
+feed the block at the same points, or the drop must be analysed again.
 
 .. include:: integration_figures.rst
    :start-after: .. figures feeds
@@ -444,14 +474,15 @@ of the build, so they are never edited by hand. The netlist,
 parasitics, constraints and GDS are built in the same folder and are not
 committed.
 
-Release 2.0 has one set of views for both grades, built from layout_9
-(commit 5ba62e9). The models hold the block's own arcs, which do not depend
-on the period that the core runs at, and sign-off's ``rebuilt`` check
-compared the committed files with the build in the runs of both grades.
-The abstract is release 1.1's byte for byte, pins included, and ``make
-check-pins`` holds its pins to release 1.1's (0 of 819 differ on this
-build). Each model's minimum period of ``clk`` is below both grades' period
-(889.2 ps at SS and 510.7 ps at FF).
+Release 3.0 has one set of views for both grades, built from layout_10.
+The models hold the block's own arcs, which do not depend on the period
+that the core runs at, and sign-off's ``rebuilt`` check compares the
+committed files with the build in the runs of both grades. The abstract
+has release 3.0's outline, pins, keep-out and supply pins, and its signal
+pins are held to the specification's pin plan table by ``make check-pins``
+and ``make check-pins-committed`` (Outline and pins). Each model's minimum
+period of ``clk`` is below both grades' period (888.9 ps at SS and 506.0 ps
+at FF).
 
 =============== ======================================================= =========
 File            Content                                                 Committed
@@ -468,16 +499,17 @@ File            Content                                                 Committe
                 only.
 =============== ======================================================= =========
 
-Timing models against release 1.2
+Timing models against release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models of release 2.0 come from a new placement and route of the same
-function, so most arcs moved against release 1.2's models (commit d8ec673).
-``scripts/liberty_changes.py`` compares two models arc by arc. An arc is one
-timing group, named by its pin, related pin and timing type and by the
-attributes that tell groups of one type apart. Each clock-to-output arc of
-these models has two groups, and the one with an ``sdf_cond`` holds the
-early times, so the early and the late group are compared as separate arcs.
+The models of release 3.0 come from a new placement and route of the same
+netlist in a smaller outline, so nearly every arc moved against release
+2.0's models (commit 00d1d19). ``scripts/liberty_changes.py`` compares two
+models arc by arc. An arc is one timing group, named by its pin, related
+pin and timing type and by the attributes that tell groups of one type
+apart. Each clock-to-output arc of these models has two groups, and the one
+with an ``sdf_cond`` holds the early times, so the early and the late group
+are compared as separate arcs.
 
 For each arc the script evaluates the ``cell_rise``, ``cell_fall``,
 ``rise_constraint`` and ``fall_constraint`` tables of both models at the
@@ -486,8 +518,8 @@ a delay, related and constrained pin transition for a constraint) the
 points are the index points of either model that lie inside the ranges of
 both tables. Between index points the values are interpolated linearly,
 and bilinearly on a 2-D table. The figure of an arc is the change of
-largest size over its tables and points, release 2.0 minus release 1.2, so
-a positive figure means a larger value in release 2.0. Tables of another
+largest size over its tables and points, release 3.0 minus release 2.0, so
+a positive figure means a larger value in release 3.0. Tables of another
 size are compared in the same way. Transition tables are not compared. The
 bound was 5 ps.
 
@@ -497,44 +529,51 @@ Figure                                         SS           FF
 Arcs in each model                             1,596        1,596
 Arcs in one model only                         none         none
 Arcs compared                                  1,596        1,596
-Arcs that moved by more than 5 ps              1,358        1,052
-Of those, larger in release 2.0                541          504
-Of those, smaller in release 2.0               817          548
+Arcs that moved by more than 5 ps              1,587        1,560
+Of those, larger in release 3.0                414          418
+Of those, smaller in release 3.0               1,173        1,142
 ============================================== ============ ============
 
 Each model holds 730 clock-to-output arcs, 429 setup and 429 hold arcs,
 and 8 arcs of the clock pins. The table gives the largest move of each sign
-for each kind, in ps, with the pin of the arc. The SS and FF figures of a
-row can belong to different arcs. Each clock-to-output figure is that of
-the late group, and the early group of the same arc moved within 6 ps of
-it.
+for each kind, in ps, with the pin of the arc. Each clock-to-output figure
+is that of the late group, and the early group of each arc in the table
+moved within 4 ps of it.
 
 =========================== ========================= =========================
 Largest move                SS                        FF
 =========================== ========================= =========================
-Clock to output, increase   +185.1 ``scan_out[7]``    +78.8 ``scan_out[7]``
-Clock to output, decrease   -86.4 ``hrdata[30]``      -34.2 ``hrdata[30]``
-Setup, increase             +131.0 ``hsize[2]``       +54.1 ``hsize[2]``
-Setup, decrease             -123.5 ``hresetn``        -62.0 ``hwdata[1]``
-Hold, increase              +110.2 ``hwdata[1]``      +56.9 ``hwdata[1]``
-Hold, decrease              -113.0 ``hsize[2]``       -44.5 ``hsize[2]``
-Minimum period of ``clk``   -91.2                     -39.1
-Minimum period of ``hclk``  +84.4                     +37.4
+Clock to output, increase   +120.5 ``mark_br_end[6]`` +55.1 ``mark_br_end[6]``
+Clock to output, decrease   -324.2 ``scan_out[7]``    -142.0 ``scan_out[7]``
+Setup, increase             +192.9 ``scan_in[6]``     +85.1 ``scan_in[6]``
+Setup, decrease             -160.1 ``hsize[2]``       -60.8 ``hsize[2]``
+Hold, increase              +144.8 ``hsize[2]``       +54.4 ``hsize[2]``
+Hold, decrease              -166.0 ``scan_in[6]``     -71.2 ``scan_in[6]``
+Minimum period of ``clk``   -0.3                      -4.7
+Minimum period of ``hclk``  -217.7                    -91.9
 =========================== ========================= =========================
 
-The arcs moved both ways, as a new placement would move them. The largest
-clock-to-output moves are on the ``hclk`` outputs. At SS ``scan_out[7]``,
-the end of the fabric's scan chain, rose by 185.1 ps at the largest load
-(92.16 fF), and the ``hrdata`` bits moved by -86.4 to +121.9 ps. The setup
-arcs of ``fill_line[0]``, ``fill_line[6]`` and ``fill_line[8]`` grew, by 85
-to 112 ps at SS, and their hold arcs fell. The setup arc of every ``haddr``
-bit grew, by 51 to 106 ps at SS, and that of ``hresetn`` fell by 123.5 ps.
-The hold arc of ``hwdata[1]`` rose from -97.9 to +12.3 ps at SS and from
--35.2 to +21.6 ps at FF. The minimum period of ``clk`` fell from 980.4 to
-889.2 ps at SS, with the layout closed at 909 ps in place of 1 ns, and that
-of ``hclk`` rose from 971.0 to 1,055.4 ps. The clock tree paths of ``hclk``
-grew by up to 15.5 ps at SS, and those of ``clk`` moved by less than 5 ps.
-The core must time its side of the ports again with the new models at
+The pins, the macro array, the regions and the bus stations all moved with
+the outline, so the wires between the pins and their port registers and both
+clock trees are new. Most clock-to-output arcs became shorter (712 of the
+730 by more than 5 ps at SS), and most setup arcs of the ``clk`` inputs grew
+(328 of 395). Every ``hclk`` output is faster. At SS the ``hrdata`` bits
+fell by 99.8 to 309.9 ps, ``hreadyout`` by 293.1 ps and ``scan_out[7]``, the
+end of the fabric's scan chain, by 324.2 ps, each at the largest load (92.16
+fF). On ``clk`` the fill done and redirect out outputs fell by 94.4 to 152.7
+ps at SS, and 198 of the 261 mark outputs by 70 to 130 ps, but seven mark
+outputs rose, the most ``mark_br_end[6]`` by 120.5 ps, and ``fill_ready``
+rose by 98.8 ps. The setup arcs of ``fill_data`` grew by 35.1 ps on average
+(by up to 117.7 ps), those of the fetch request buses by 28 to 36 ps on
+average, and those of ``scan_in[5]`` and ``scan_in[6]`` by 184.5 and 192.9
+ps, while their hold arcs fell. The setup arcs of ``haddr`` fell by 16.0 to
+117.4 ps and that of ``hsize[2]`` by 160.1 ps, whose hold arc rose from
+-129.7 to +15.1 ps at SS. The minimum period of ``clk`` fell from 889.2 to
+888.9 ps at SS and from 510.7 to 506.0 ps at FF, with the layout closed at
+909 ps as in release 2.0. That of ``hclk`` fell from 1,055.4 to 837.8 ps at
+SS and from 526.1 to 434.2 ps at FF. The clock tree paths of ``hclk`` became
+shorter by up to 27.6 ps at SS, and those of ``clk`` moved by less than 8
+ps. The core must time its side of the ports again with the new models at
 either grade.
 
 A point outside the range of either table is not evaluated, so the figures
@@ -546,19 +585,23 @@ Changes of the output transition are not in the figures either.
 Spare cells
 -----------
 
-The placement adds clusters of spare cells for metal-only changes, after
-the scan chains are stitched, so no spare flop is in a chain. The clusters
-stand on a lattice of about 22 um over the regions that hold logic (west
-region, east region, central channel, and one cluster in each half of each
-pin channel), 3 um clear of the keep-out and of the bus stations. All
-clusters hold the same cells, with every input on one of its tie cells. Each
-spare flop takes the gated clock of the nearest function flop, because a
-tied clock pin would leave an unclocked register and a flop on ``clk``
-itself would become a sink at the root of the tree. A change that needs a
-free-running clock therefore rewires the flop's clock pin as well. All
-spare cells are fixed in place, and all but the flops are kept
-out of timing repair. The build lists each spare cell with its position
-and region in ``build/pdec/reports/spares.txt``.
+The placement adds clusters of spare cells for metal-only changes, after the
+scan chains are stitched, so no spare flop is in a chain. The clusters stand
+on a lattice set for each region that holds logic: about 18 um in the west
+and east regions, about 12 um in the central channel, and one cluster centre
+in each half of each pin channel. Each lattice divides its region into equal
+steps near that pitch, and a centre closer than 3 um to the keep-out or to a
+bus station is left out. Layout_10 has 51 clusters (20 in the west region,
+19 in the central channel, 4 in the east region and 8 in the pin channels)
+with 561 cells, against release 2.0's 42 clusters with 462 cells on a 22 um
+lattice. All clusters hold the same cells, with every input on one of its
+tie cells. Each spare flop takes the gated clock of the nearest function
+flop, because a tied clock pin would leave an unclocked register and a flop
+on ``clk`` itself would become a sink at the root of the tree. A change that
+needs a free-running clock therefore rewires the flop's clock pin as well.
+All spare cells are fixed in place, and all but the flops are kept out of
+timing repair. The build lists each spare cell with its position and region
+in ``build/pdec/reports/spares.txt``.
 
 ================ ========================== ======================================
 Cell             Master                     Inputs
@@ -594,12 +637,11 @@ and so are the macros' share of the power and the IR drop, which rest on
 the power added for each macro.
 
 The DRC deck checks the windows that it draws from the die, and a run
-draws only part of them. On release 2.0's GDS, the release run and 72
-runs with other seeds together checked every window that holds standard
-cells or signal wires, 375 of the 377 windows, each run with 0 violations;
-the other two hold only macros and supply straps (the runs record of
-layout_9's DRC draws). The markers of the rules that the kit's stock
-blocks break too are not judged.
+draws only part of them. On release 3.0's GDS the release run and six
+runs with other seeds checked 207 of the 312 windows, each run passing
+``drc``, and 105 windows are not yet checked (the run record of the
+release 3.0 DRC draws lists them). The markers of the rules that the kit's
+stock blocks break too are not judged.
 
 .. include:: integration_figures.rst
    :start-after: .. figures limits
@@ -619,11 +661,11 @@ cover these figures until the kit provides corner rules. Path exceptions
 given with ``-through`` or ``-to`` are not carried into the models, so a
 model can be tighter than sign-off's timing of the block.
 
-The margin left for that error depends on the grade. At 1.0 GHz the
-block's worst setup slack, +71.9 ps at SS, is above the estimate. At
-1.1 GHz it is +17.3 ps, and the fill inputs have +31.0 ps, less than the
-34 ps estimated for the inputs, so the 1.1 GHz grade has no setup margin
-shown against a slow RC corner.
+The margin left for that error depends on the grade. The block's worst
+setup slack at SS is +64.9 ps at 1.0 GHz and +18.3 ps at 1.1 GHz, where
+the fill inputs have +23.9 ps, to be set against the 40 ps estimated for
+the outputs and the 34 ps for the inputs. At 1.1 GHz the fill inputs'
+margin is therefore smaller than the model's possible error.
 
 The locked testbench builds each half cycle of its clock from delays that
 the simulation's time precision rounds. At a precision of 1 ps its clock
