@@ -637,9 +637,9 @@ and so are the macros' share of the power and the IR drop, which rest on
 the power added for each macro.
 
 The DRC deck checks the windows that it draws from the die, and a run
-draws only part of them. On release 3.0's GDS the release run and six
-runs with other seeds checked 207 of the 312 windows, each run passing
-``drc``, and 105 windows are not yet checked (the run record of the
+draws only part of them. On release 3.0's GDS the release run and seven
+runs with other seeds checked 216 of the 312 windows, each run passing
+``drc``, and 96 windows are not yet checked (the run record of the
 release 3.0 DRC draws lists them). The markers of the rules that the kit's
 stock blocks break too are not judged.
 

@@ -155,6 +155,32 @@ On the working build (``signoff_27`` to ``signoff_29``):
 
 The two record runs wrote ``runs/signoff.csv``.
 
+Release runs. ``make signoff`` on a clean clone of commit ead05b8, beside
+the locked limits, with an empty build folder and an empty HOME, took
+2,367 s. It rebuilt the same final DEF and GDS, passed the own checks on
+the routed layout (floorplan, stations, layout, scan shift, views, pins,
+each with its bad inputs) and gave:
+
+====================================== ====================================
+Run                                    Verdict
+====================================== ====================================
+``signoff_30``, pdec                   SIGNOFF PASS, 30 checks, record and
+                                       lock compared
+``signoff_31``, pdec_1100mhz           SIGNOFF PASS, 30 checks, record and
+                                       lock compared
+``signoff_30r``, pdec ``--release``    SIGNOFF PASS, 30 checks, 1,277 s
+``signoff_31r``, pdec_1100mhz          SIGNOFF PASS, 30 checks, 1,148 s
+``--release``
+====================================== ====================================
+
+Two earlier attempts at the ``--release`` runs did not count. The first
+errored in ``mutants`` when the DRC screening's folders filled the disk,
+and the repeat of both, run side by side beside other runs, was stopped by
+the OOM killer; each was then run alone. The grades view of the clone's
+build is that of commit ead05b8 (+48.4 ps at 1.0 GHz, before the
+functional-mode fix above); ``make grades`` at commit f6d9d13 gives the
+figures of the table above.
+
 ==================================== ================== ==================
 Figure                               1.0 GHz            1.1 GHz
 ==================================== ================== ==================

@@ -94,3 +94,11 @@ layout_10,final,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; rel
 layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,64.9,21.4,561,1.9,2.10,"signoff_27, pdec --record on the working build: SIGNOFF FAIL, 27 checks passed; ir failed on release 2.0's feed points (x 275.88 um lies off the die), rebuilt on release 2.0's committed views"
 layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,,,561,1.9,,"signoff_28, pdec --only ir,rebuilt after the feed points and views were renewed: both pass, IR drop 2.57%"
 layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,18.3,21.4,561,1.9,2.10,"signoff_29, pdec_1100mhz --record: SIGNOFF PASS, 29 checks, record written, IR drop 2.82% at 1.65 mW a macro"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,64.9,21.4,561,1.9,2.10,"signoff_30, pdec in make signoff on a clean clone of ead05b8 (2,367 s): SIGNOFF PASS, 30 checks, record and lock compared; the same final DEF and GDS as the working build"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,18.3,21.4,561,1.9,2.10,"signoff_31, pdec_1100mhz in the same make signoff: SIGNOFF PASS, 30 checks, record and lock compared; IR drop 2.82%"
+layout_10,drc,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,,,561,1.9,,"DRC draws of seeds 2, 17, 38, 41, 68 and 83 (--only drc --seed N -j 3, 943 to 1,099 s each): each passes drc; with the default draw 207 of 312 target windows checked"
+layout_10,drc,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,,,,,,,"DRC draws of seeds 13, 26, 28, 30, 43, 64, 72, 87 and 88: failed when the screening's folders filled the disk; not counted (64 drawn again)"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,,,,,,,"first --release runs of pdec and pdec_1100mhz on the clean clone's build: pdec errored in mutants on the full disk; the repeat of both, beside other runs, was killed by the OOM killer (rc 137 after 516 and 423 s); not counted"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,64.9,21.4,561,1.9,2.10,"signoff_30r, pdec --release on the clean clone's build: SIGNOFF PASS, 30 checks, 1,277 s"
+layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,18.3,21.4,561,1.9,2.10,"signoff_31r, pdec_1100mhz --release on the same build: SIGNOFF PASS, 30 checks, 1,148 s"
+layout_10,drc,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,,,561,1.9,,"DRC draw of seed 64 again (-j 2, 1,535 s): passes drc; 216 of 312 target windows checked with the default and 7 seeds"
