@@ -102,3 +102,4 @@ layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; r
 layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,64.9,21.4,561,1.9,2.10,"signoff_30r, pdec --release on the clean clone's build: SIGNOFF PASS, 30 checks, 1,277 s"
 layout_10,signoff,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,18.3,21.4,561,1.9,2.10,"signoff_31r, pdec_1100mhz --release on the same build: SIGNOFF PASS, 30 checks, 1,148 s"
 layout_10,drc,071b24e RTL and 8524c6c flow (47434 synthesized; clk 909 ps; release 3.0 outline 255.42 x 117.72 um),61856,8635.2,,,,,0,,,561,1.9,,"DRC draw of seed 64 again (-j 2, 1,535 s): passes drc; 216 of 312 target windows checked with the default and 7 seeds"
+layout_9,signoff,071b24e RTL and 5ba62e9 flow (47434 synthesized; clk 909 ps; north and south strips blocked; spare cells; ECO margin 20 ps),61498,8617.8,,,,,0,,,462,2.4,,"make signoff on a clean clone of 00d1d19 beside release 3.0's lock (stopped during sign-off, resumed by make signoff in the same clone, 2,001 s): same GDS bca39a07...; own checks pass; pdec and pdec_1100mhz SIGNOFF FAIL, 29 passed, only lock failed (the two limits files); the die-area goal passes on the clone's own limits copies"
