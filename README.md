@@ -90,13 +90,14 @@ with its feed points on the new die, the spare cells, the views rebuilt
 with `[[rebuilt]]` compared in both configurations, and sign-off of both
 grades. Release 2.0 stays buildable from commit 00d1d19. `make signoff` on
 a clean clone of it, beside the new locked limits, with an empty build
-folder and an empty HOME, rebuilt release 2.0's GDS (bca39a07...) and passed
-the own checks; stopped during sign-off to free memory and resumed by
-`make signoff` in the same clone, it and gave SIGNOFF FAIL for `pdec` with 29 checks passed and
-only `lock` failed (the two locked limits files differ from its copies),
-and SIGNOFF FAIL for `pdec_1100mhz` in the same way (29 passed, only `lock`
-failed). The die-area goal passes there, because its configurations include
-its own copies of the limits, which hold release 2.0's outline.
+folder and an empty HOME, rebuilt release 2.0's GDS (bca39a07...) and
+passed the own checks; stopped during sign-off to free memory and resumed
+by `make signoff` in the same clone, it gave SIGNOFF FAIL for `pdec` with
+29 checks passed and only `lock` failed (the two locked limits files differ
+from its copies), and SIGNOFF FAIL for `pdec_1100mhz` in the same way (29
+passed, only `lock` failed). The die-area goal passes there, because its
+configurations include its own copies of the limits, which hold release
+2.0's outline.
 
 Open for release 3.0: the DRC windows. Sign-off's draws on the release
 GDS have checked 216 of the 312 windows that hold cells or signal wires
