@@ -209,6 +209,20 @@ def pin_names(row):
     return [f"{row['port']}[{bit}]" for bit in range(row["bits"])]
 
 
+def spec_table_rows(plan):
+    """the rows of the specification's pin plan table that the plan gives, cell by cell"""
+    rows = []
+    for row in plan:
+        last = row["slot"] + row["bits"] - 1
+        layers = PIN_LAYERS[row["edge"]]
+        first_layer = layers[row["slot"] % 2]
+        layer_text = first_layer if row["bits"] == 1 else f"{first_layer}, {layers[(row['slot'] + 1) % 2]}"
+        rows.append([row["interface"], row["edge"], row["port"], str(row["bits"]),
+                     str(row["slot"]) if row["bits"] == 1 else f"{row['slot']}-{last}",
+                     f"{slot_position(row['slot']):.3f}", layer_text])
+    return rows
+
+
 def read_spec_pin_table(path):
     """rows of the specification's pin plan table, which follows the line '.. pin plan table'"""
     with open(path) as handle:
@@ -359,15 +373,7 @@ def check_pin_plan(report, design, pins, plan, spec_rows):
                                             f"{len(pairs)} pins at equal heights on equal layers ({crooked[:2]})")
 
     # the specification's table gives the plan
-    expected = []
-    for row in plan:
-        last = row["slot"] + row["bits"] - 1
-        layers = PIN_LAYERS[row["edge"]]
-        first_layer = layers[row["slot"] % 2]
-        layer_text = first_layer if row["bits"] == 1 else f"{first_layer}, {layers[(row['slot'] + 1) % 2]}"
-        expected.append([row["interface"], row["edge"], row["port"], str(row["bits"]),
-                         str(row["slot"]) if row["bits"] == 1 else f"{row['slot']}-{last}",
-                         f"{slot_position(row['slot']):.3f}", layer_text])
+    expected = spec_table_rows(plan)
     differ = [f"{a} / {b}" for a, b in zip(expected, spec_rows) if a != b]
     report.check(len(expected) == len(spec_rows) and not differ,
                  f"the specification's pin plan table gives the plan ({len(spec_rows)} rows against {len(expected)}; {differ[:2]})")

@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from check_floorplan import PIN_LAYERS, PIN_TOLERANCE, pin_names, read_pin_plan, read_spec_pin_table, slot_position
+from check_floorplan import PIN_LAYERS, PIN_TOLERANCE, pin_names, read_pin_plan, read_spec_pin_table, slot_position, spec_table_rows
 
 SUPPLY_PINS = {"VDD", "VSS"}
 HEADER_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"}
@@ -116,44 +116,6 @@ def read_abstract(path):
     return size, pins
 
 
-def read_spec_plan(path):
-    """rows of the specification's pin plan table as plan rows, and the faults of its position and layer columns"""
-    try:
-        table = read_spec_pin_table(path)
-    except (OSError, ValueError, IndexError) as error:
-        raise InputError(f"cannot read the pin plan table of {path}: {error}")
-    if not table:
-        raise InputError(f"the pin plan table of {path} has no rows")
-    rows = []
-    faults = []
-    for cells in table:
-        if len(cells) != 7 or not all(cells):
-            raise InputError(f"{path}: pin plan table row not understood: {cells}")
-        interface, edge, port, bits, slots, first, layers = cells
-        try:
-            bits = int(bits)
-            first_slot, _, last_slot = slots.partition("-")
-            first_slot = int(first_slot)
-            last_slot = int(last_slot) if last_slot else first_slot
-            first = float(first)
-        except ValueError:
-            raise InputError(f"{path}: pin plan table row not understood: {cells}")
-        if edge not in PIN_LAYERS:
-            raise InputError(f"{path}: pin plan table row for {port} names no edge: {edge}")
-        row = {"interface": interface, "edge": edge, "slot": first_slot, "port": port, "bits": bits}
-        rows.append(row)
-
-        edge_layers = PIN_LAYERS[edge]
-        expected_layers = [edge_layers[first_slot % 2]] + ([edge_layers[(first_slot + 1) % 2]] if bits > 1 else [])
-        if last_slot - first_slot + 1 != bits:
-            faults.append(f"row {port} gives slots {slots} for {bits} bits")
-        if abs(first - slot_position(first_slot)) > PIN_TOLERANCE:
-            faults.append(f"row {port} gives its first pin at {first:.3f}, slot {first_slot} stands at {slot_position(first_slot):.3f}")
-        if [layer.strip() for layer in layers.split(",")] != expected_layers:
-            faults.append(f"row {port} gives layers {layers}, slot {first_slot} takes {', '.join(expected_layers)}")
-    return rows, faults
-
-
 def along(edge, rect):
     return (rect[1] + rect[3]) / 2 if edge in ("west", "east") else (rect[0] + rect[2]) / 2
 
@@ -185,36 +147,39 @@ def pin_faults(edge, slot, shapes, size):
 
 def check(args):
     size, shapes = read_abstract(args.lef)
-    spec_rows, spec_faults = read_spec_plan(args.spec)
     try:
-        csv_rows = read_pin_plan(args.pin_plan)
+        plan = read_pin_plan(args.pin_plan)
     except (OSError, ValueError) as error:
         raise InputError(f"cannot read the pin plan {args.pin_plan}: {error}")
-    if not csv_rows:
+    if not plan:
         raise InputError(f"the pin plan {args.pin_plan} has no rows")
+    try:
+        spec_rows = read_spec_pin_table(args.spec)
+    except (OSError, ValueError, IndexError) as error:
+        raise InputError(f"cannot read the pin plan table of {args.spec}: {error}")
+    if not spec_rows:
+        raise InputError(f"the pin plan table of {args.spec} has no rows")
 
-    # the specification's table against the flow's plan
-    faults = [f"FAIL  the specification's pin plan table {fault}" for fault in spec_faults]
-    keys = ("interface", "edge", "slot", "port", "bits")
-    spec_keys = [tuple(row[key] for key in keys) for row in spec_rows]
-    csv_keys = [tuple(row[key] for key in keys) for row in csv_rows]
-    if spec_keys == csv_keys:
-        print(f"pass  the specification's pin plan table and {args.pin_plan} give the same {len(spec_keys)} rows")
+    # the specification's table against the flow's plan, cell by cell
+    faults = []
+    expected = spec_table_rows(plan)
+    differ = [f"{a} / {b}" for a, b in zip(expected, spec_rows) if a != b]
+    if len(expected) == len(spec_rows) and not differ:
+        print(f"pass  the specification's pin plan table and {args.pin_plan} give the same {len(spec_rows)} rows")
     else:
-        differ = [f"{a} / {b}" for a, b in zip(spec_keys, csv_keys) if a != b]
         faults.append(f"FAIL  the specification's pin plan table differs from {args.pin_plan}: "
-                      f"{len(spec_keys)} rows against {len(csv_keys)} ({differ[:2]})")
+                      f"{len(spec_rows)} rows against {len(expected)} ({differ[:2]})")
 
     # the plan by pin
     planned = {}
     slots = {}
-    for row in spec_rows:
+    for row in plan:
         for bit, name in enumerate(pin_names(row)):
             slot = (row["edge"], row["slot"] + bit)
             if name in planned:
-                faults.append(f"FAIL  the specification's pin plan table gives pin {name} twice")
+                faults.append(f"FAIL  the pin plan gives pin {name} twice")
             if slot in slots:
-                faults.append(f"FAIL  the specification's pin plan table gives {slot[0]} slot {slot[1]} to {slots[slot]} and {name}")
+                faults.append(f"FAIL  the pin plan gives {slot[0]} slot {slot[1]} to {slots[slot]} and {name}")
             planned[name] = slot
             slots[slot] = name
 
