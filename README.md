@@ -31,8 +31,11 @@ the same scale is all wires; it is `runs/layout_small.png`, and
 
 The 2.0 columns are release 2.0's, from its release runs at commit 00d1d19
 (signoff_23, signoff_24, signoff_23r, signoff_24r), `runs/layout_9.rst`
-and the DRC draws of `runs/layout_9_drc.rst`. The 3.0 columns are filled
-from release 3.0's release runs. Slacks are in ps at sign-off unless the
+and the DRC draws of `runs/layout_9_drc.rst`. The 3.0 columns are release
+3.0's, from its release runs at commit ead05b8 (signoff_30, signoff_31,
+signoff_30r, signoff_31r), `runs/layout_10.rst` (the grades view at
+f6d9d13) and the DRC draws of `runs/layout_10_drc.rst`, whose 96 unchecked
+windows are open. Slacks are in ps at sign-off unless the
 row says otherwise.
 
 | Item | Target | 2.0 at 1.0 GHz | 2.0 at 1.1 GHz | 3.0 at 1.0 GHz | 3.0 at 1.1 GHz | Run |
