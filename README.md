@@ -223,7 +223,7 @@ integration-figures RUN=... COMMIT=...` writes the tables of the
 integration notes from a sign-off run (`GRADE=1100mhz` for the 1.1 GHz
 grade's), and `make layout-images` draws the pictures in `runs/`. CI
 (`.ci/run` on a clean clone with an empty HOME) last passed at commit
-502289b, in 1,325 s (beside other runs).
+111d632, in 780 s.
 
 ## Tools
 
